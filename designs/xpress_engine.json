@@ -48,6 +48,7 @@
       "+test=cases +part=2 +parts=3",
       "+test=workload",
       "+test=back_to_back",
+      "+test=escapes +set=top",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2 +set=workload",
       "+test=reset",

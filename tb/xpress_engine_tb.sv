@@ -8,6 +8,7 @@ module xpress_engine_tb;
   localparam int STALL_LIMIT = 40000;
   localparam int PRINT_LIMIT = 40;
   localparam int TOKEN_BOUND = 2048;
+  localparam int SHORT_TOKENS = 64;
 
   // Clock and reset
   logic clk;
@@ -90,6 +91,8 @@ module xpress_engine_tb;
   int overflow_pulses [MAX_STREAM];
   int page_errors [MAX_STREAM];
   bit [7:0] phases_seen [MAX_STREAM];
+  bit served [MAX_STREAM];
+  logic [2:0] first_out_phase [MAX_STREAM];
 
   // Run state
   int unsigned cycle;
@@ -314,6 +317,7 @@ module xpress_engine_tb;
         overflow_pulses[s] = 0;
         page_errors[s] = 0;
         phases_seen[s] = 8'd0;
+        served[s] = out_ready === 1'b1;
       end
       s = held_seq;
 
@@ -360,6 +364,8 @@ module xpress_engine_tb;
         phases_seen[s][stat_phase] = 1'b1;
       if (holding && stat_phase === 3'd3)
         build_count[s]++;
+      if (holding && out_ready !== 1'b1)
+        served[s] = 1'b0;
 
       // Check the status pulses
       if (stat_raw === 1'b1) begin
@@ -401,6 +407,10 @@ module xpress_engine_tb;
         fail("out_valid unknown");
       if (out_valid === 1'b1 && !(holding && (stat_phase === 3'd4 || stat_phase === 3'd5)))
         fail($sformatf("out_valid in phase %0d", stat_phase));
+
+      // Note the phase of the first output beat
+      if (out_fire && holding && out_beats == 0)
+        first_out_phase[s] = stat_phase;
 
       // Check an output beat
       if (out_fire && holding) begin
@@ -454,6 +464,13 @@ module xpress_engine_tb;
                          meta_words[stream_page[s]][17]));
         if (phases_seen[s][4:1] != 4'b1111)
           fail($sformatf("page %0d: phases seen %b, expected load, match, build and emit", s, phases_seen[s][5:0]));
+
+        // Expect a served coded page to start leaving while it is still being coded
+        // Only then is copy B read close behind the encoder, where a line read before its reserved words are
+        // filled would go out wrong.
+        if (served[s] && !expect_raw(s) && first_out_phase[s] !== 3'd4)
+          fail($sformatf("page %0d: out_ready was high throughout, but the first beat left in phase %0d, not in emit",
+                         s, first_out_phase[s]));
         note = expect_raw(s) ? " raw" : "";
         $display("page %0d (set page %0d): %0d bytes%0s, %0d tokens, %0d cycles, build %0d cycles, %0s", s, stream_page[s],
                  expect_length(s), note, meta_words[stream_page[s]][47:32],
@@ -551,6 +568,33 @@ module xpress_engine_tb;
       stream_dropped[s] = 1'b0;
       stream_done[s] = 1'b0;
     end
+  endtask
+
+  // Build the stream from the set's short coded pages
+  // A coded page of 64 tokens or fewer is made mostly of long matches, which carry escape bytes (the constant
+  // and repeated-pattern pages). Their reserved words stay open longest, up to 20 bytes on the all-zero page,
+  // where the word at byte 258 is filled only by the end of block.
+  task automatic plan_short_pages(input int idle);
+    stream_length = 0;
+    for (int page = 0; page < page_count && stream_length < MAX_STREAM; page++) begin
+      if (meta_words[page][47:32] > SHORT_TOKENS || meta_words[page][16] || meta_words[page][18])
+        continue;
+      stream_page[stream_length] = page;
+      stream_force[stream_length] = 1'b0;
+      stream_force_later[stream_length] = 1'b0;
+      stream_idle[stream_length] = idle;
+      stream_dropped[stream_length] = 1'b0;
+      stream_done[stream_length] = 1'b0;
+      stream_length++;
+    end
+    if (stream_length == 0) begin
+      $display("ERROR: set %s holds no coded page of %0d tokens or fewer", set_name, SHORT_TOKENS);
+      stop_bench();
+    end
+    $write("short coded pages of set %s:", set_name);
+    for (int s = 0; s < stream_length; s++)
+      $write(" %0d", stream_page[s]);
+    $display("");
   endtask
 
   // Reset tests
@@ -682,6 +726,7 @@ module xpress_engine_tb;
       "cases": plan_stream(first, length, 1'b0, 20);
       "workload": plan_stream(first, length, 1'b0, 0);
       "back_to_back": plan_stream(first, length, 1'b1, 0);
+      "escapes": plan_short_pages(0);
       "stalls": begin
         plan_stream(first, length, 1'b0, 0);
         for (int s = 0; s < stream_length; s++)

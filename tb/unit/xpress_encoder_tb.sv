@@ -184,9 +184,15 @@ module xpress_encoder_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // Copy B words written in the current case
+  bit          copy_b_written [512];
+  logic [63:0] copy_b_image [512];
+
   // Fill the memories as the match stage, histogram and builder leave them
   task automatic preload(input int c);
     for (int w = 0; w < 512; w++) begin
+      copy_b_written[w] = 1'b0;
+      copy_b_image[w] = 'x;
       if (w % 2 == 0)
         u_page_a0.u_macro.mem[w / 2] = page_words[c * 512 + w];
       else
@@ -253,6 +259,47 @@ module xpress_encoder_tb;
         end
       end
       monitor_beat++;
+    end
+  end
+
+  // Check every copy B word when the drain reads it
+  // A reserved 16-bit word can be filled long after the bytes that follow it, so a word read before all of its
+  // bytes are final would go out wrong. The check compares the word as last written in this case with the
+  // model's page, which also catches a read whose data the drain drops.
+  task automatic check_copy_b(input int bank, input logic ce, input logic we, input logic [7:0] addr,
+                              input logic [63:0] wdata);
+    int w;
+    int size;
+    logic [127:0] line;
+    w = 2 * int'(addr) + bank;
+    if (ce !== 1'b1)
+      return;
+    if (we === 1'b1) begin
+      copy_b_written[w] = 1'b1;
+      copy_b_image[w] = wdata;
+      return;
+    end
+    size = int'(meta_words[monitor_case][15:0]);
+    line = coded_beats[monitor_case * 256 + w / 2];
+    if (!copy_b_written[w]) begin
+      $display("case %0d: copy B word %0d read before it was written", monitor_case, w);
+      case_errors++;
+      return;
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (8 * w + i < size && copy_b_image[w][8 * i +: 8] !== line[64 * (w % 2) + 8 * i +: 8]) begin
+        if (case_errors < 8)
+          $display("case %0d: copy B word %0d read while byte %0d is %h, expected %h", monitor_case, w, 8 * w + i,
+                   copy_b_image[w][8 * i +: 8], line[64 * (w % 2) + 8 * i +: 8]);
+        case_errors++;
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      check_copy_b(0, page_b0_ce, page_b0_we, page_b0_addr, page_b0_wdata);
+      check_copy_b(1, page_b1_ce, page_b1_we, page_b1_addr, page_b1_wdata);
     end
   end
 
