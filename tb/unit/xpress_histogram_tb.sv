@@ -86,6 +86,7 @@ module xpress_histogram_tb;
   int unsigned expect_escape;
   int unsigned expect_records;
   logic [31:0] expect_record [1024];
+  int unsigned reference_count [512];
 
   int failed;
   int page_number;
@@ -133,6 +134,7 @@ module xpress_histogram_tb;
   task automatic run_page(string name, int done_delay);
     int errors;
     int cycles;
+    int unsigned total;
     logic [31:0] word;
     logic [63:0] pair;
     logic [63:0] expected_pair;
@@ -153,9 +155,11 @@ module xpress_histogram_tb;
     clear_start = 1'b0;
     repeat (258) @(negedge clk);
 
-    // Stream the tokens
+    // Stream the tokens, counting each symbol as it is sent
+    for (int s = 0; s < 512; s++) reference_count[s] = 0;
     for (int k = 0; k < token_total; k++) begin
       repeat (token_gap[k]) @(negedge clk);
+      reference_count[symbol_of(k)]++;
       tok_valid   = 1'b1;
       tok_match   = token_match[k][0];
       tok_literal = 8'(token_value[k]);
@@ -197,6 +201,16 @@ module xpress_histogram_tb;
       end
     end
 
+    // Sum both partial histograms for every symbol
+    for (int s = 0; s < 512; s++) begin
+      total = s[0] ? u_count_0.words[s >> 1][31:16] + u_count_1.words[s >> 1][31:16] :
+                     u_count_0.words[s >> 1][15:0] + u_count_1.words[s >> 1][15:0];
+      if (total != reference_count[s]) begin
+        if (errors < 12) $display("  symbol %0d counted %0d times, sent %0d times", s, total, reference_count[s]);
+        errors++;
+      end
+    end
+
     // Sums
     if (extra_bits !== 15'(expect_extra) || escape_count !== 11'(expect_escape) || record_count !== 11'(expect_records)) begin
       $display("  X %0d E %0d records %0d, expected %0d %0d %0d", extra_bits, escape_count, record_count,
@@ -219,7 +233,10 @@ module xpress_histogram_tb;
 
     $display("page %0d %s: %s, %0d tokens, %0d records, X %0d, E %0d, done %0d cycles after match_done",
              page_number, name, errors == 0 ? "PASS" : "FAIL", token_total, records_seen, extra_bits, escape_count, cycles + 1);
-    if (errors != 0) failed++;
+    if (errors != 0) begin
+      failed++;
+      $error("histogram bench: page %0d %s has %0d mismatches", page_number, name, errors);
+    end
     page_number++;
   endtask
 
@@ -240,6 +257,40 @@ module xpress_histogram_tb;
     token_length[token_total] = length;
     token_gap[token_total]    = gap;
     token_total++;
+  endfunction
+
+  // Send a symbol as the literal or the match that carries it
+  function automatic void add_symbol(int symbol, int gap);
+    if (symbol < 256) begin
+      add_literal(symbol, gap);
+    end else begin
+      add_match(1 << ((symbol - 256) / 16), (symbol - 256) % 16 + 3, gap);
+    end
+  endfunction
+
+  // Pick the next symbol of one count memory. Relation 0 repeats its last
+  // symbol, 1 takes the other half of the same count word, and 2 another word.
+  int last_symbol [2];
+
+  function automatic int related_symbol(int memory, int relation);
+    if (relation == 1) begin
+      last_symbol[memory] ^= 1;
+    end else if (relation == 2) begin
+      last_symbol[memory] ^= 2;
+    end
+    return last_symbol[memory];
+  endfunction
+
+  // Add an odd and an even token, with a gap of 0 to 2 cycles before each
+  function automatic void add_interval(int code);
+    add_symbol(related_symbol(1, (code / 9 + 1) % 3), code % 3);
+    add_symbol(related_symbol(0, code / 9), (code / 3) % 3);
+  endfunction
+
+  function automatic void start_page();
+    token_total    = 0;
+    last_symbol[0] = 'h40;
+    last_symbol[1] = 'h42;
   endfunction
 
   function automatic int random_gap(int busy);
@@ -331,6 +382,57 @@ module xpress_histogram_tb;
     add_literal(8'h41, 0);
     add_literal(8'h41, 0);
     run_page("no match", 0);
+
+    // Send a literal run at one token a cycle
+    start_page();
+    for (int k = 0; k < 2048; k++) begin
+      add_symbol(related_symbol(k % 2, (k / 2 + k % 2) % 3), 0);
+    end
+    run_page("literal run, count_0 read in cycles 0, 2, 4", 0);
+
+    // Leave one idle cycle after every pair, in both phases
+    start_page();
+    for (int k = 0; k < 1000; k++) add_symbol(related_symbol(k % 2, (k / 2) % 3), k % 2 == 0 && k > 0 ? 1 : 0);
+    for (int k = 0; k < 1000; k++) add_symbol(related_symbol(k % 2, (k / 4) % 3), k % 2 == 1 ? 1 : 0);
+    run_page("one idle cycle per pair, count_0 read in cycles 0 and 3", 0);
+
+    // Delay match tokens as an extension does
+    start_page();
+    for (int r = 0; r < 200; r++) begin
+      add_literal(8'h40 + r % 2, 0);
+      add_symbol(r % 3 == 0 ? 297 : 296, 1 + r % 4);
+      add_literal(8'h41, 0);
+      add_symbol(296, 1 + (r / 4) % 4);
+      add_literal(8'h40, r % 5 == 0 ? 33 : 0);
+    end
+    run_page("match tokens late after an extension", 1);
+
+    // Cover every pair of read intervals with every symbol relation
+    start_page();
+    add_symbol(related_symbol(0, 0), 0);
+    for (int first = 0; first < 27; first++) begin
+      for (int second = 0; second < 27; second++) begin
+        add_interval(first);
+        add_interval(second);
+      end
+    end
+    run_page("every pair of read intervals on one count memory", 0);
+
+    // Start bursts of one to seven tokens after idle gaps
+    start_page();
+    for (int gap = 1; gap <= 6; gap++) begin
+      for (int length = 1; length <= 7; length++) begin
+        for (int k = 0; k < length; k++) begin
+          add_symbol(related_symbol(token_total % 2, (token_total / 2) % 3), k == 0 ? gap : 0);
+        end
+      end
+    end
+    run_page("bursts after idle gaps", 2);
+
+    // Read one count_0 word every other cycle all page long
+    start_page();
+    for (int k = 0; k < 4096; k++) add_literal(k % 2 == 0 ? 8'h40 + (k / 2) % 2 : (k / 2) % 256, 0);
+    run_page("count_0 read every other cycle for the whole page", 0);
 
     if (failed != 0) begin
       $fatal(1, "histogram bench: %0d of %0d pages failed", failed, page_number);
