@@ -11,3 +11,6 @@ LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; openroad -version
 include tools/eqcheck.mk
+
+# Stage hooks that use the router's own commands
+export FLOW_HOOKS := $(CURDIR)/tools/hooks
