@@ -1,6 +1,7 @@
 # Engine views for the top
 
 source [file dirname [info script]]/../lib.tcl
+source [file dirname [info script]]/track_fill.tcl
 
 set design xpress_engine
 set platform [flow_env PLATFORM_DIR]
@@ -144,11 +145,14 @@ set clock_tree_built $tree
 flow_read_sdc $sdc
 if {$tree} { set_propagated_clock [all_clocks] }
 
-# Take the parasitics of the stage: extracted once routed, estimated before
+# Take the parasitics of the stage: extracted once routed, estimated before. Routed,
+# every reserved M6 track gets a grounded wire first, in place of the top's links, since
+# each of the engine's M6 tracks lies beside one.
 source $platform/setRC.tcl
 if {$routed} {
-    flow_step "extracting parasitics"
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    flow_step "extracting parasitics with the reserved M6 tracks filled"
+    puts "grounded wires on reserved M6 tracks: [fill_reserved_tracks $block]"
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
     flow_step "estimating parasitics from the placement"
     estimate_parasitics -placement
