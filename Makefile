@@ -247,9 +247,13 @@ reset-fourstate:
 	done; \
 	exit $$failed
 
-# Flat timing of the top with every engine, in both modes at SS and FF. Sign-off's
-# parasitics are taken when they are newer than the layout, and otherwise extracted
-# here. A top that is not finished has its wires estimated from placement, and fails.
+# Flat timing of the top with every engine, in both modes at SS and FF. By default each
+# level is extracted here with the other level's M6 tracks filled by grounded wires
+# (FLAT_COUPLING=bound). With FLAT_COUPLING=none sign-off's parasitics are taken when
+# they are newer than the layout. A top that is not finished has its wires estimated
+# from placement, and fails.
+FLAT_COUPLING ?= bound
+export FLAT_COUPLING
 FLAT := $(OWN_CHECKS)/flat_timing
 ENGINE_PARASITICS ?= $(BUILD)/signoff/xpress_engine_full/parasitics
 TOP_PARASITICS ?= $(BUILD)/signoff/xpress_top_full/parasitics
@@ -257,7 +261,8 @@ FLAT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_THREADS=$(THREADS) $(PLACE_ROUTE) s
 
 flat-timing: $(ENGINE_FINAL).odb
 	@mkdir -p $(FLAT)
-	@if [ $(ENGINE_PARASITICS)/SS.spef -nt $(ENGINE_FINAL).def ] && [ $(ENGINE_PARASITICS)/FF.spef -nt $(ENGINE_FINAL).def ]; then \
+	@echo "coupling across the reserved M6 tracks: $(FLAT_COUPLING)"
+	@if [ "$(FLAT_COUPLING)" = none ] && [ $(ENGINE_PARASITICS)/SS.spef -nt $(ENGINE_FINAL).def ] && [ $(ENGINE_PARASITICS)/FF.spef -nt $(ENGINE_FINAL).def ]; then \
 	    echo "engine parasitics: sign-off's, from $(ENGINE_PARASITICS)"; \
 	    ln -sfn $(abspath $(ENGINE_PARASITICS))/SS.spef $(FLAT)/xpress_engine_ss.spef; \
 	    ln -sfn $(abspath $(ENGINE_PARASITICS))/FF.spef $(FLAT)/xpress_engine_ff.spef; \
@@ -269,7 +274,7 @@ flat-timing: $(ENGINE_FINAL).odb
 	    ln -sfn xpress_engine.spef $(FLAT)/xpress_engine_ff.spef; \
 	fi
 	@rm -f $(FLAT)/top.settings
-	@if [ -f $(TOP)/final/xpress_top.v ] && [ $(TOP_PARASITICS)/SS.spef -nt $(TOP)/final/xpress_top.def ] \
+	@if [ "$(FLAT_COUPLING)" = none ] && [ -f $(TOP)/final/xpress_top.v ] && [ $(TOP_PARASITICS)/SS.spef -nt $(TOP)/final/xpress_top.def ] \
 	        && [ $(TOP_PARASITICS)/FF.spef -nt $(TOP)/final/xpress_top.def ]; then \
 	    echo "top: $(TOP)/final/xpress_top.v, sign-off's parasitics from $(TOP_PARASITICS)"; \
 	    cp $(TOP)/final/xpress_top.v $(FLAT)/xpress_top.v; \

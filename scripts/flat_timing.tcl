@@ -40,12 +40,26 @@ proc read_srams {corners} {
     }
 }
 
-# Extract a block's routed database
+# Extract a block's routed database. FLAT_COUPLING=bound first fills, in memory, the M6
+# tracks that the levels share with grounded wires: at an engine every track reserved for
+# the top's links, and at the top every track that an engine keeps for its own wires.
+# Without it, the engine is extracted with its reserved tracks empty.
 if {$step eq "extract"} {
     set database [flat_need [flat_env FLAT_DB] "database"]
     set spef [flat_env FLAT_SPEF]
+    set coupling [flat_env FLAT_COUPLING none]
+    if {$coupling ni {none bound}} { flat_fail "FLAT_COUPLING is none or bound, not $coupling" }
     puts "extracting $database"
     read_db $database
+    if {$coupling eq "bound"} {
+        source [file join [file dirname [info script]] .. flow xpress_engine track_fill.tcl]
+        set block [ord::get_db_block]
+        if {[$block getName] eq "xpress_engine"} {
+            puts "M6 coupling bound: [fill_reserved_tracks $block] grounded wires on the reserved tracks"
+        } else {
+            puts "M6 coupling bound: [fill_engine_tracks $block] grounded wires on the engines' own tracks"
+        }
+    }
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
     puts "wrote $spef"
