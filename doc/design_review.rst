@@ -33,9 +33,10 @@ Plan review
      - A count read at edge E returns at E+1, and its write lands at E+2
        when the same memory must read the next token, so "aba" lost a count.
      - serious
-     - Tokens alternate between the two count memories, the write-back lands
-       in the memory's free slot two cycles after the read, and a read of the
-       pending word takes the pending value.
+     - Tokens alternate between the two count memories. The updated word is
+       held until its memory has a cycle without a read (three or four
+       cycles after the read), and a read of the pending word takes the
+       pending value.
      - engine set page with equal literals two tokens apart and neighbours
        in one count word, bit for bit against the model
    * - R3
@@ -129,6 +130,52 @@ Plan review
      - Outline set from the measured area at the first placement, with room
        at each SRAM pin edge.
      - utilization check at placement
+
+Second plan review
+------------------
+
+A later review of the plan worked three more cases by hand. None of them
+failed on the design as built, but each now has a directed test or a check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A page of zeros, served at once: the words at bytes 256 and 258 are
+       filled only after 14 and 16 later escape bytes, so a write without a
+       mask, or a drain that follows the write position, would send a
+       stale line 16.
+     - serious
+     - None needed. The bit packer builds lines in flops and writes a line
+       to copy B only once it lies below the oldest unfilled reserved word,
+       and the drain reads written lines only.
+     - engine bench run ``escapes`` with the first-beat-in-emit check;
+       encoder unit bench's copy B read check
+   * - P2
+     - Each level is extracted with the other's M6 tracks empty, so no
+       extraction has the capacitance between an engine's M6 wires and the
+       top's links beside them.
+     - minor
+     - The engine's timing views are extracted with a grounded wire on every
+       reserved track (2.8 ps of setup and 0.7 ps of hold at the engine).
+       The top's extraction in the flow counts the abstract's M6
+       obstructions as grounded neighbours. Sign-off's own top extraction
+       leaves them out, so flat timing runs with both levels bounded.
+     - ``make flat-timing`` (``FLAT_COUPLING=bound``)
+   * - P3
+     - A count write-back at a fixed two or three cycles after its read
+       meets the next read of the same count memory, in a literal run or
+       after a late match token, and a count is lost.
+     - serious
+     - None needed. The updated word waits for a cycle in which its memory
+       is not read and is forwarded to the next read of that word.
+     - histogram unit bench pages 14 to 19
 
 Specification review
 --------------------
