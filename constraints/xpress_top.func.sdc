@@ -86,3 +86,11 @@ set_input_delay {*}$outside_ctl -max 50 [get_ports {scan_in[35]}]
 set_input_delay {*}$outside_ctl -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$outside_ctl -max 50 [get_ports {scan_out[35]}]
 set_output_delay {*}$outside_ctl -min 0 [get_ports {scan_out[35]}]
+
+# Take the scan ports out of functional setup timing. With scan_en low every scan flop
+# loads its D input, so no scan input reaches a register, and the scan outputs carry
+# no functional value (the interface leaves them undefined in functional mode). The
+# top bench drives random scan inputs through its functional runs and checks every
+# output bit for bit. Hold checks stay, and shift mode times these ports in full.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -161,7 +161,8 @@ The port takes one write and one read at a time. A write needs both its
 address and its data; they may come in either order or together. The write
 takes effect at the ``ctl_clk`` edge after the one that completes the later
 of the two handshakes, and ``s_axil_bvalid`` rises with it. A page whose
-first beat is accepted at a later ``clk`` edge sees the new ``CTRL``. A read
+first beat is accepted at a later ``clk`` edge sees the new ``CTRL``, and a
+page whose first beat is accepted at that same edge sees the old one. A read
 is accepted at the edge of its address handshake, returns the registers as
 they were just before that edge, and ``s_axil_rvalid`` rises after it. A read
 and a write may be in progress together, so a read of ``CTRL`` accepted at the

@@ -6,7 +6,8 @@ module xpress_top_tb;
   localparam int PAGE_BEATS = 128;
   localparam int ENGINES = 8;
   localparam int MAX_PAGES = 128;
-  localparam int MAX_STREAM = 96;
+  localparam int MAX_STREAM = 256;
+  localparam int MAX_WRITES = 256;
   localparam int STALL_LIMIT = 60000;
   localparam int PRINT_LIMIT = 40;
   localparam int NORMAL = 0;
@@ -173,6 +174,22 @@ module xpress_top_tb;
   logic [15:0] prev_m_user;
   logic prev_m_last;
 
+  // CTRL writes, by the clk edge at which each took effect
+  int unsigned ctrl_edge [MAX_WRITES];
+  bit ctrl_force [MAX_WRITES];
+  int ctrl_writes;
+  logic [11:0] open_address;
+  logic [31:0] open_data;
+  logic [3:0] open_strobes;
+  bit bvalid_seen;
+  int same_edge_pages;
+
+  // Random sources of the scan inputs and the CTRL toggles
+  int unsigned control_random;
+  int scan_toggle;
+  int unsigned scan_random;
+  int unsigned scan_changes;
+
   localparam int OUT_READY = 0;
   localparam int OUT_RANDOM = 1;
   localparam int OUT_HOLD = 2;
@@ -219,6 +236,22 @@ module xpress_top_tb;
     if (remaining >= 32)
       return 32'hffffffff;
     return 32'((64'd1 << remaining) - 1);
+  endfunction
+
+  // Give the FORCE_RAW that a page with its first beat at an edge must see
+  // Only a write that took effect at an earlier edge counts: a page whose first beat is taken at the very edge at
+  // which a write takes effect keeps the value from before it.
+  function automatic bit force_at(input int unsigned edge_number);
+    bit value;
+    value = 1'b0;
+    for (int i = 0; i < ctrl_writes; i++)
+      if (ctrl_edge[i] < edge_number)
+        value = ctrl_force[i];
+    return value;
+  endfunction
+
+  function automatic bit force_latest();
+    return ctrl_writes > 0 && ctrl_force[ctrl_writes - 1];
   endfunction
 
   function automatic int zero_tail(input int page);
@@ -286,6 +319,39 @@ module xpress_top_tb;
     endcase
   end
 
+  // Drive fresh scan inputs in every cycle of functional mode
+  // The functional constraints take the scan_in paths as false, so no scan input may reach a register or output that
+  // the bench checks.
+  always @(negedge clk) begin
+    logic [35:0] previous_scan_in;
+    if (scan_toggle != 0 && scan_en === 1'b0) begin
+      previous_scan_in = scan_in;
+      scan_random = step_random(scan_random);
+      scan_in[31:0] = scan_random;
+      scan_random = step_random(scan_random);
+      scan_in[35:32] = scan_random[3:0];
+      scan_changes += scan_in != previous_scan_in;
+    end
+  end
+
+  // Note the clk edge at which each CTRL write takes effect
+  // bvalid rises at that edge, so the strobe after it has the edge as its latest one.
+  always @(posedge strobe) begin
+    if (s_axil_bvalid === 1'b1 && !bvalid_seen && open_address == CTRL && open_strobes[0])
+      note_force(cycle, open_data[1]);
+    bvalid_seen = s_axil_bvalid === 1'b1;
+  end
+
+  task automatic note_force(input int unsigned edge_number, input bit value);
+    if (ctrl_writes < MAX_WRITES) begin
+      ctrl_edge[ctrl_writes] = edge_number;
+      ctrl_force[ctrl_writes] = value;
+      ctrl_writes++;
+    end else begin
+      fail("too many CTRL writes to follow");
+    end
+  endtask
+
   // Stop at a fault that leaves nothing to run
   // The process waits after $finish, since a simulator may go on with it to the end of the time step.
   task automatic stop_bench();
@@ -319,6 +385,16 @@ module xpress_top_tb;
     $readmemh({case_root, "/", name, "/coded.hex"}, coded_words);
     $readmemh({case_root, "/", name, "/meta.hex"}, meta_words);
     $display("set %s: %0d pages", name, page_count);
+  endtask
+
+  // Settle whether a page was forced raw, from the CTRL writes around its first beat
+  task automatic resolve_force(input int s);
+    stream_forced[s] = force_at(first_in_edge[s]);
+    if (ctrl_writes > 0 && first_in_edge[s] == ctrl_edge[ctrl_writes - 1]) begin
+      same_edge_pages++;
+      $display("page %0d: first beat at edge %0d, where a FORCE_RAW write took effect; the old value is expected", s,
+               first_in_edge[s]);
+    end
   endtask
 
   // Monitor the page ports
@@ -390,6 +466,8 @@ module xpress_top_tb;
           fail("an m_axis beat with no page awaited");
         end else begin
           s = order_queue[queue_head];
+          if (out_beat == 0)
+            resolve_force(s);
           length = expect_length(s);
           beats = (length + 31) / 32;
           keep = expect_keep(length, out_beat);
@@ -454,6 +532,8 @@ module xpress_top_tb;
 
   // Monitor the control port during its reset
   always @(posedge ctl_strobe) begin
+    if (ctl_rst_history[1] == 1'b0 && force_latest())
+      note_force(cycle, 1'b0);
     if (monitor_on && ctl_rst_history[1] == 1'b0) begin
       if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
           s_axil_rvalid !== 1'b0)
@@ -483,6 +563,9 @@ module xpress_top_tb;
     response_done = !take_response;
     response = 2'bxx;
     waited = 0;
+    open_address = address;
+    open_data = data;
+    open_strobes = strobes;
     s_axil_awaddr = address;
     s_axil_wdata = data;
     s_axil_wstrb = strobes;
@@ -583,6 +666,23 @@ module xpress_top_tb;
                      expected & mask, expected_response == OKAY ? "OKAY" : "SLVERR"));
     else
       $display("%0s reads %h", name, data & mask);
+  endtask
+
+  // Write CTRL from where the caller stands and give the edge at which it took effect
+  task automatic timed_control(input bit enable, input bit force_raw, output int unsigned effect);
+    logic [1:0] response;
+    int writes_before;
+    writes_before = ctrl_writes;
+    axil_write(CTRL, {30'd0, force_raw, enable}, 4'hf, 0, 1'b1, response);
+    if (response !== OKAY)
+      fail($sformatf("write to CTRL: bresp %b", response));
+    if (ctrl_writes != writes_before + 1) begin
+      fail("a CTRL write without a bvalid edge");
+      effect = cycle;
+    end else begin
+      effect = ctrl_edge[ctrl_writes - 1];
+    end
+    force_now = force_raw;
   endtask
 
   // Set CTRL
@@ -737,6 +837,45 @@ module xpress_top_tb;
       p++;
     end
     return p;
+  endfunction
+
+  // Pick the n-th page that the model coded, so that a forced page differs from it
+  function automatic int coded_page(input int n);
+    int coded;
+    int p;
+    coded = 0;
+    for (int i = 0; i < page_count; i++)
+      coded += !meta_words[i][16] && !meta_words[i][18];
+    if (coded == 0)
+      return 0;
+    n = n % coded;
+    p = 0;
+    while (meta_words[p][16] || meta_words[p][18] || n > 0) begin
+      n -= !meta_words[p][16] && !meta_words[p][18];
+      p++;
+    end
+    return p;
+  endfunction
+
+  // Pick the n-th coded page of 1,800 tokens or more
+  function automatic int long_page(input int n);
+    int found;
+    int long_pages;
+    long_pages = 0;
+    for (int p = 0; p < page_count; p++)
+      long_pages += !meta_words[p][16] && !meta_words[p][18] && meta_words[p][47:32] >= 1800;
+    if (long_pages == 0)
+      return coded_page(n);
+    n = n % long_pages;
+    found = 0;
+    for (int p = 0; p < page_count; p++) begin
+      if (meta_words[p][16] || meta_words[p][18] || meta_words[p][47:32] < 1800)
+        continue;
+      if (found == n)
+        return p;
+      found++;
+    end
+    return 0;
   endfunction
 
   function automatic int page_with(input int bit_index);
@@ -970,11 +1109,42 @@ module xpress_top_tb;
     end
     set_control(1'b1, 1'b0);
     check_counters("after the aligned passes");
+    run_rotation();
+    check_counters("after every page on every engine");
+  endtask
+
+  // Code every page of the set on every engine
+  // With every engine idle, the k-th page of a round goes to engine k, so rounds that shift the pages by one give
+  // each engine each page. STATUS must show the engines filling from engine 0 up.
+  task automatic run_rotation();
+    int plain;
+    int first;
+    plain = 0;
+    for (int p = 0; p < page_count; p++)
+      plain += !meta_words[p][18];
+    $display("every page on every engine: %0d rounds of %0d pages", plain, ENGINES);
+    for (int round = 0; round < plain; round++) begin
+      check_register($sformatf("STATUS before round %0d", round), STATUS, 32'h1ff, 32'h000, OKAY);
+      first = stream_length;
+      for (int i = 0; i < ENGINES; i++)
+        void'(add_entry(plain_page(i + round), NORMAL, 0));
+      fork
+        send_stream(first, stream_length);
+        for (int i = 0; i < ENGINES; i++) begin
+          while (first_in_edge[first + i] == 0) @(negedge clk);
+          repeat (64) @(negedge clk);
+          check_register($sformatf("STATUS after page %0d of round %0d", i, round), STATUS, 32'h1ff,
+                         32'h100 | ((32'd1 << (i + 1)) - 1), OKAY);
+        end
+      join
+      wait_pages(stream_length);
+    end
   endtask
 
   // rst_n alone in mid-traffic
   task automatic run_reset();
     int s;
+    int first;
     int unsigned release_edge;
     for (int i = 0; i < 12; i++)
       void'(add_entry(plain_page(i), NORMAL, 0));
@@ -1015,6 +1185,29 @@ module xpress_top_tb;
     while (queue_head != queue_tail) @(negedge clk);
     repeat (8) @(negedge clk);
     check_counters("after rst_n");
+
+    // Reset again while engines 0 to 3 build their code tables
+    // A page enters its build phase at most 256 + 4,096 + 16 cycles after its first beat, and a page of about 2,000
+    // tokens builds for well over 1,000 cycles, so 4,500 cycles after the fourth page's first beat all four are in it.
+    first = stream_length;
+    for (int i = 0; i < 4; i++)
+      void'(add_entry(long_page(i), NORMAL, 0));
+    send_stream(first, stream_length);
+    while (cycle + 1 < first_in_edge[stream_length - 1] + 4500) @(negedge clk);
+    $display("rst_n low at cycle %0d, in the build phase of pages %0d to %0d", cycle, first, stream_length - 1);
+    rst_n = 1'b0;
+    repeat (12) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+
+    // Give every engine a page after the reset
+    first = stream_length;
+    for (int i = 0; i < ENGINES; i++)
+      void'(add_entry(long_page(i + 4), NORMAL, 0));
+    send_stream(first, stream_length);
+    while (queue_head != queue_tail) @(negedge clk);
+    repeat (8) @(negedge clk);
+    check_counters("after rst_n in the build phase");
   endtask
 
   // ctl_rst_n alone in mid-traffic
@@ -1169,6 +1362,127 @@ module xpress_top_tb;
     wait_pages(stream_length);
     if (stream_forced[started] || !stream_forced[held])
       fail("CTRL.FORCE_RAW did not change between the two pages");
+    set_control(1'b1, 1'b0);
+    run_force_edges();
+  endtask
+
+  // FORCE_RAW around the edge at which a write takes effect
+  task automatic run_force_edges();
+    int s;
+    int first;
+    int offset;
+    int forced;
+    int plain;
+    int near;
+    bit value;
+    bit [4:0] aimed;
+    int unsigned start;
+    int unsigned effect;
+    int unsigned latency;
+
+    // Set ENABLE and FORCE_RAW in one write while a page waits
+    // The page can only be taken after the write, so it must see the new FORCE_RAW. Each engine latches its own
+    // copy, so every engine takes such a page with FORCE_RAW set and with it cleared; with every engine idle at the
+    // start of a round, the k-th page goes to engine k.
+    first = stream_length;
+    for (int round = 0; round < 2; round++) begin
+      wait_pages(stream_length);
+      for (int k = 0; k < ENGINES; k++) begin
+        value = (k + round) % 2 == 0;
+        set_control(1'b0, !value);
+        s = add_entry(coded_page(k), NORMAL, 0);
+        fork
+          send_entry(s);
+          begin
+            repeat (40) @(negedge clk);
+            ctl_drive_point();
+            timed_control(1'b1, value, effect);
+          end
+        join
+        if (first_in_edge[s] <= effect)
+          fail($sformatf("page %0d taken at edge %0d, before CTRL.ENABLE took effect at edge %0d", s, first_in_edge[s],
+                         effect));
+        $display("page %0d waited for CTRL %0d, which took effect at edge %0d; first beat at edge %0d", s, value ? 3 : 1,
+                 effect, first_in_edge[s]);
+        check_register($sformatf("STATUS with page %0d on engine %0d", s, k), STATUS, 32'h0ff, (32'd1 << (k + 1)) - 1, OKAY);
+      end
+    end
+    wait_pages(stream_length);
+    for (s = first; s < stream_length; s++)
+      if (stream_forced[s] != (((s - first) % ENGINES + (s - first) / ENGINES) % 2 == 0))
+        fail($sformatf("page %0d did not see the FORCE_RAW written with CTRL.ENABLE", s));
+    set_control(1'b1, 1'b0);
+
+    // Measure how many edges a CTRL write takes from a ctl_clk drive point
+    ctl_drive_point();
+    start = cycle;
+    timed_control(1'b1, 1'b0, effect);
+    latency = effect - start;
+    $display("a CTRL write takes effect %0d clk edges after its drive point", latency);
+
+    // Start pages two edges before to two edges after a FORCE_RAW write
+    // Pages up to the write's edge keep the old value and pages after it take the new one
+    value = 1'b0;
+    aimed = '0;
+    for (int k = 0; k < 5; k++) begin
+      value = !value;
+      s = add_entry(coded_page(2 + k), NORMAL, 0);
+      ctl_drive_point();
+      start = cycle;
+      stream_start[s] = start + latency + k - 2;
+      fork
+        timed_control(1'b1, value, effect);
+        send_entry(s);
+      join
+      offset = int'(first_in_edge[s]) - int'(effect);
+      if (offset >= -2 && offset <= 2)
+        aimed[offset + 2] = 1'b1;
+      $display("page %0d: FORCE_RAW %0d took effect at edge %0d, first beat at edge %0d (%0d)", s, value, effect,
+               first_in_edge[s], offset);
+    end
+    wait_pages(stream_length);
+    if (!aimed[1] || !aimed[2] || !aimed[3])
+      fail($sformatf("no page started on the edge before, the edge of and the edge after a FORCE_RAW write (offsets seen %b)",
+                     aimed));
+
+    // Toggle FORCE_RAW at random times under traffic
+    first = stream_length;
+    for (int i = 0; i < 16; i++)
+      void'(add_entry(plain_page(i), NORMAL, 0));
+    input_gaps = 1'b1;
+    output_mode = OUT_RANDOM;
+    $display("toggling CTRL.FORCE_RAW at random while %0d pages pass", stream_length - first);
+    fork
+      send_stream(first, stream_length);
+      while (first_in_edge[stream_length - 1] == 0) begin
+        control_random = step_random(control_random);
+        repeat (20 + control_random[8:0]) @(negedge clk);
+        ctl_drive_point();
+        timed_control(1'b1, control_random[16], effect);
+      end
+    join
+    wait_pages(stream_length);
+    input_gaps = 1'b0;
+    output_mode = OUT_READY;
+    set_control(1'b1, 1'b0);
+
+    // Check that both outcomes occurred
+    forced = 0;
+    plain = 0;
+    near = 0;
+    for (s = first; s < stream_length; s++) begin
+      if (meta_words[stream_page[s]][16])
+        continue;
+      forced += stream_forced[s];
+      plain += !stream_forced[s];
+      for (int i = 0; i < ctrl_writes; i++)
+        if (first_in_edge[s] + 2 >= ctrl_edge[i] && first_in_edge[s] <= ctrl_edge[i] + 2)
+          near++;
+    end
+    $display("under traffic: %0d coded pages forced raw, %0d not, %0d first beats within two edges of a write", forced,
+             plain, near);
+    if (forced == 0 || plain == 0)
+      fail("the FORCE_RAW toggles did not give both outcomes");
   endtask
 
   // Run sequence
@@ -1215,6 +1529,12 @@ module xpress_top_tb;
     prev_m_keep = '0;
     prev_m_user = '0;
     prev_m_last = 1'b0;
+    ctrl_writes = 0;
+    open_address = '0;
+    open_data = '0;
+    open_strobes = '0;
+    bvalid_seen = 1'b0;
+    same_edge_pages = 0;
     queue_head = 0;
     queue_tail = 0;
     out_beat = 0;
@@ -1248,8 +1568,17 @@ module xpress_top_tb;
     void'($value$plusargs("pages=%d", pages));
     in_random = 32'h9e3779b9 ^ seed;
     out_random = 32'h7f4a7c15 ^ (seed * 3);
+    scan_random = 32'h2545f491 ^ (seed * 5);
+    control_random = 32'h61c88647 ^ (seed * 7);
+    scan_toggle = 1;
+    scan_changes = 0;
+    void'($value$plusargs("scan_toggle=%d", scan_toggle));
     $display("top bench: test %s, set %s, seed %0d, clk %0.3f ns, ctl_clk %0.3f ns", test_name, set_name, seed, period_ns,
              2.0 * period_ns);
+    if (scan_toggle != 0)
+      $display("scan_en 0: scan_in[35:0] takes fresh random values in every clk cycle");
+    else
+      $display("scan_en 0: scan_in[35:0] held at 0");
     load_set(set_name);
     cycle_limit = 400000;
 
@@ -1295,6 +1624,13 @@ module xpress_top_tb;
         fail($sformatf("page %0d never left", s));
     if (queue_head != queue_tail)
       fail("pages still awaited at the end");
+    if (scan_toggle != 0) begin
+      $display("scan_in changed in %0d of %0d clk cycles", scan_changes, cycle);
+      if (scan_changes < cycle / 2)
+        fail("scan_in was not toggled");
+    end
+    if (same_edge_pages > 0)
+      $display("%0d pages started on the edge at which a FORCE_RAW write took effect", same_edge_pages);
     $display("%0d pages out, %0d cycles, %0d errors", pages_done, cycle, errors);
     if (errors == 0)
       $display("BENCH PASS");
