@@ -59,3 +59,12 @@ proc flow_save {stage} {
     write_def $dir/$stage.def
     puts "saved $dir/$stage.odb and $dir/$stage.def"
 }
+
+# Run a stage's hook for the place-and-route tool, where the tool notes give one
+proc flow_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} return
+    set file [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {![file exists $file]} return
+    flow_step "hook $name"
+    uplevel #0 [list source $file]
+}

@@ -4,17 +4,17 @@ ENGINE_VIEWS := $(ENGINE)/views
 ENGINE_STAGE ?= final/xpress_engine
 ENGINE_LIBS := $(foreach corner,ss ff tt,$(ENGINE_VIEWS)/xpress_engine_$(corner).lib)
 TOP_VIEWS := $(ENGINE_VIEWS)/xpress_engine.lef $(ENGINE_VIEWS)/xpress_engine_ss.lib $(ENGINE_VIEWS)/xpress_engine_ff.lib
-TOP_FLOW := flow/lib.tcl flow/xpress_top/setup.tcl $(TOP_SDC) $(CELL_LISTS) $(TOP_VIEWS)
+TOP_FLOW := flow/lib.tcl flow/xpress_top/setup.tcl $(TOP_SDC) $(CELL_LISTS) $(TOP_VIEWS) $(wildcard tools/hooks/*.tcl)
 
 .PHONY: engine-views top-floorplan top-pdn top-scan top-place top-picture top-check-channels top-ir top clean-top \
-        top-cts top-route top-final top-gds top-final-picture
+        top-cts top-route top-eco top-final top-gds top-final-picture
 
 # Engine views for the top, from the engine's database at ENGINE_STAGE. Each view is
 # written in a session of its own.
 engine-views: $(ENGINE_VIEWS)/xpress_engine.lef $(ENGINE_LIBS)
 
 $(ENGINE_VIEWS)/views.stamp: FORCE $(ENGINE)/$(ENGINE_STAGE).odb
-	$(call stamp,$(ENGINE)/$(ENGINE_STAGE).odb flow/xpress_engine/abstract.tcl flow/lib.tcl $(ENGINE_SDC),STAGE=$(ENGINE_STAGE))
+	$(call stamp,$(ENGINE)/$(ENGINE_STAGE).odb flow/xpress_engine/abstract.tcl flow/xpress_engine/track_fill.tcl flow/lib.tcl $(ENGINE_SDC),STAGE=$(ENGINE_STAGE))
 
 $(ENGINE_VIEWS)/xpress_engine.lef: $(ENGINE_VIEWS)/views.stamp
 	VIEW=lef ENGINE_DB=$(ENGINE)/$(ENGINE_STAGE).odb VIEWS_DIR=$(ENGINE_VIEWS) ENGINE_SDC=$(ENGINE_SDC) \
@@ -74,11 +74,15 @@ $(TOP)/place/xpress_top.png: $(TOP)/place.odb flow/xpress_top/picture.tcl
 top-check-channels: $(TOP)/place.odb
 	python3 scripts/check_channels.py $(TOP)/place.def $(ENGINE_VIEWS)/xpress_engine.lef
 
-# Static drop of the placed top, from the modelled bumps. The engines' power stands in
-# as ENGINE_POWER_MW until the engine's own power run gives it: twelve SRAMs at 1.5 mW.
-ENGINE_POWER_MW ?= 18
-top-ir: $(TOP)/place.odb flow/xpress_top/ir.tcl
-	BUILD_DIR=$(TOP) FLOW_START=$(TOP)/place.odb SDC=$(TOP_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_POWER_MW=$(ENGINE_POWER_MW) \
+# Static drop of the final top, from the modelled bumps, against the top's share of the
+# drop. Each engine draws the power of its own sign-off run (runs/signoff.csv).
+ENGINE_POWER_MW ?= $(shell awk -F, '$$1 == "xpress_engine" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)
+IR_LIMIT_PCT ?= 2.0
+IR_START ?= $(TOP)/final/xpress_top.odb
+top-ir: flow/xpress_top/ir.tcl
+	@test -n "$(ENGINE_POWER_MW)" || { echo "no engine power in runs/signoff.csv"; exit 1; }
+	BUILD_DIR=$(TOP) FLOW_START=$(IR_START) IR_REPORTS=$(TOP)/ir SDC=$(TOP_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS) \
+	ENGINE_POWER_MW=$(ENGINE_POWER_MW) IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
 	$(PLACE_ROUTE) flow/xpress_top/ir.tcl 2>&1 | tee $(TOP)/ir.log
 
 top: top-place top-picture top-check-channels
@@ -102,12 +106,22 @@ TOP_FINAL := $(TOP)/final/xpress_top
 
 top-final: $(TOP_FINAL).odb
 
-$(TOP)/final.stamp: FORCE $(TOP)/route.odb
-	$(call stamp,$(TOP)/route.odb flow/xpress_top/finish.tcl $(TOP_FLOW))
+# Timing ECO on the routed top
+top-eco: $(TOP)/eco.odb
+
+$(TOP)/eco.stamp: FORCE $(TOP)/route.odb
+	$(call stamp,$(TOP)/route.odb flow/xpress_top/eco.tcl $(TOP_FLOW))
+
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	BUILD_DIR=$(TOP) FLOW_START=$(TOP)/route.odb SDC=$(TOP_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS) \
+	$(PLACE_ROUTE) flow/xpress_top/eco.tcl 2>&1 | tee $(TOP)/eco.log
+
+$(TOP)/final.stamp: FORCE $(TOP)/eco.odb
+	$(call stamp,$(TOP)/eco.odb flow/xpress_top/finish.tcl $(TOP_FLOW))
 
 $(TOP_FINAL).odb: $(TOP)/final.stamp
 	@mkdir -p $(dir $@)
-	BUILD_DIR=$(TOP) FLOW_START=$(TOP)/route.odb SDC=$(TOP_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS) FINAL_DIR=$(dir $@) \
+	BUILD_DIR=$(TOP) FLOW_START=$(TOP)/eco.odb SDC=$(TOP_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS) FINAL_DIR=$(dir $@) \
 	$(PLACE_ROUTE) flow/xpress_top/finish.tcl 2>&1 | tee $(TOP)/final.log
 
 # Layout stream: the kit's cells, the engines' own stream and the final DEF, merged

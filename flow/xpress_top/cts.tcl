@@ -252,7 +252,7 @@ dict for {branch root} $branch_buffers {
         estimate_parasitics -placement
         incr count
         incr padding
-        if {$count > 30} { error "branch $branch does not come up to $target ps" }
+        if {$count > 40} { error "branch $branch does not come up to $target ps" }
     }
     puts [format "  %-10s %2d delay buffers, %.1f ps" $branch $count [branch_arrival $branch ss]]
 }

@@ -64,12 +64,14 @@ puts [format "top cells: %d at the west end (%.1f um2), %d in the spine slice (%
 # stand on the M5 and site grids (0.432 um). The west region holds the top's logic at
 # 35% utilization, and no less than 32.4 um: trial routes of the placed top with strips
 # of 21.6, 32.4 and 48.4 um ended eight passes with 616, 292 and 648 faults, most of
-# them in the strip and where it meets the spine.
+# them in the strip and where it meets the spine. The spine is 36 um high: at 25 um
+# every route of the top left 370 to 813 router faults where the links enter it, and
+# at 36 um the route closed (runs r11).
 set column_step 432
 set row_height 270
 set channel [dbu 10.8]
 set margin [dbu 2.7]
-set spine [dbu 25.0]
+set spine [dbu 36.0]
 set m6 [$tech findLayer M6]
 set m6_pitch [$m6 getPitch]
 set die_height [expr {2 * $margin + 2 * $engine_height + $spine + 2 * $m6_pitch}]
@@ -164,6 +166,44 @@ foreach inst $slice_insts { $slice addInst $inst }
 puts [format "west logic: %d cells in 0-%.3f um; slice: %d cells in %.3f-%.3f x %.3f-%.3f um" \
     [llength $west_insts] [um $west_width] [llength $slice_insts] \
     [um $slice_left] [um $slice_right] [um $spine_low] [um $spine_high]]
+
+# Keep the mouth of the spine free for wires. Every link between the west logic and the
+# engines or the slice enters the spine at its west end, and the first routed top left
+# 813 router faults there (x 30 to 38 um), among repair buffers packed at the mouth. The
+# rows are cut over the first 16.2 um of the spine, so that no cell or tap stands there,
+# and global placement keeps the west logic out of a soft blockage beside the mouth.
+set mouth_length [dbu 16.2]
+set mouth_left $west_width
+set mouth_right [expr {$west_width + $mouth_length}]
+set cut_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $spine_high || [$box yMax] <= $spine_low} continue
+    if {[$box xMax] <= $mouth_left || [$box xMin] >= $mouth_right} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_y [$box yMin]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($mouth_left - $row_left) / $site_width}]
+    if {$left_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $row_left $row_y $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_start [expr {$row_left + $site_width * int(ceil(double($mouth_right - $row_left) / $site_width))}]
+    set right_sites [expr {($row_right - $right_start) / $site_width}]
+    if {$right_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $right_start $row_y $orient HORIZONTAL $right_sites $site_width
+    }
+    incr cut_rows
+}
+set beside [odb::dbBlockage_create $block [expr {$west_width - [dbu 10.8]}] [expr {$spine_low - [dbu 16.2]}] \
+    $west_width [expr {$spine_high + [dbu 16.2]}]]
+$beside setSoft
+puts [format "spine mouth kept free in %.3f-%.3f um (%d rows cut), soft blockage beside it" \
+    [um $mouth_left] [um $mouth_right] $cut_rows]
 
 # Insert taps, with rows cut around the engines
 tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -15,12 +15,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid: rails on M1 and M2 under the top's own cells, M7 straps that
 # cross every engine's M6 supply wires, and the M8 and M9 mesh that the bumps feed. The
-# rails reach M7 through via stacks at each strap, so the M7 pitch is half that of the
-# mesh: at 8.64 um the worst drop, 18 mV, lay in the dense west logic.
+# rails reach M7 only through the via stacks at each strap, and a rail in a channel
+# between engines can end almost a strap pitch beyond its last stack. The M7 pitch is
+# therefore a quarter of the mesh's, with straps narrowed to 0.16 um to leave M7 tracks
+# for the top's signals. At 4.32 um and 67.5 mW per engine the worst drop was 14.4 mV
+# on VDD (runs r11). The straps run to the die edge: trimmed at their last via, one
+# ended 11 nm short of the via that joins a north engine's top VSS wire, which broke
+# the rectangles-only rule on M7.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid top -layer M7 -width 0.16 -spacing 0.92 -pitch 2.16 -offset 1.08 -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width 0.96 -spacing 3.36 -pitch 8.64 -offset 1.08
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 1.08
 

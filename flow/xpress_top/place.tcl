@@ -44,6 +44,7 @@ source [file dirname [info script]]/scan_chains.tcl
 
 # Stop on gaps in the constraints, now that every scan input is driven
 flow_check_setup
+
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup

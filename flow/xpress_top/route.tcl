@@ -53,16 +53,17 @@ puts [format "routing capacity cut in %.1f %.1f %.1f %.1f um" {*}$corner]
 flow_step "global route"
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 
-# Repair timing on the global routes, and route again only the nets that repair
-# touched. A full second route moves the long links between the west logic and the
-# spine onto other detours, and repair then starts over on new misses.
+# Repair limits, then setup and hold, on the global routes, and route again only the
+# nets that repair touched. Limits come first: their buffers went in after setup repair
+# in the first routed top and took the worst slack from -418 to -344 ps. A full second
+# route moves the long links between the west logic and the spine onto other detours,
+# and repair then starts over on new misses.
 flow_step "timing on global routes"
 estimate_parasitics -global_routing
 report_slacks "global route"
 global_route -start_incremental
-repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

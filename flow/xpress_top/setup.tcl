@@ -42,6 +42,9 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Apply the tool's own settings for the top's stages
+flow_hook top_stage
+
 # Read the constraints with scan enable left switching
 set flow_scan_free 1
 flow_read_sdc [flow_env SDC]

@@ -1,0 +1,80 @@
+# Top timing ECO
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+
+set platform [flow_env PLATFORM_DIR]
+set dir [flow_env BUILD_DIR]
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_wire_rc -signal -layers {M4 M5 M6 M7}
+set_wire_rc -clock -layer M5
+
+proc report_slacks {stage} {
+    foreach corner {ss ff} {
+        puts [format "%s, corner %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $stage $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+}
+
+# Time the routed wires
+flow_step "extracting the routed wires"
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_slacks "routed"
+report_check_types -max_slew -max_capacitance -violators
+
+# Note every cell's master and place, to find what the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair limits, setup and hold on the extracted wires, with margins for the sign-off
+# extraction
+flow_step "repairing on extracted wires"
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# Route again every net whose cells changed, moved or are new
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO touched [dict size $touched] nets"
+global_connect
+global_route -end_incremental -congestion_report_file $dir/eco_congestion.rpt
+
+flow_step "detailed route"
+detailed_route -output_drc $dir/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
+detailed_route -check_only -output_drc $dir/eco_drc.rpt
+set handle [open $dir/eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+puts "router violations: $violations (report $dir/eco_drc.rpt)"
+
+flow_save eco
+
+# Check the result on extracted wires
+flow_step "timing on extracted wires"
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_slacks "after the ECO"
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded > $dir/eco_setup_ss.txt
+report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded > $dir/eco_hold_ff.txt
+if {$violations > 0} { puts "NOT CLEAN: the ECO left $violations router violations" }
