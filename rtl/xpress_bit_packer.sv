@@ -336,13 +336,20 @@ module xpress_bit_packer (
 
   assign window_end = {flush_line[8:0], 4'd0} + 13'd64;
 
+  `ifndef SYNTHESIS
+  // Check only after the first reset. A random start state, as in a netlist
+  // simulation, breaks these rules until the reset has reached every unit.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n && !start) begin
+    if (rst_n && !start && checks_on) begin
       assert (write_position <= window_end)
         else $error("bit packer window overrun: write position %0d, window ends at %0d", write_position, window_end);
       assert (!(stage_0_valid && stage_0_final) || write_position == size)
         else $error("coded page ends at byte %0d, the build gave %0d", write_position, size);
     end
   end
+  `endif
 
 endmodule

@@ -1343,8 +1343,14 @@ module xpress_code_builder (
   end
 
   // Checks on the build
+  `ifndef SYNTHESIS
+  // Check only after the first reset. A random start state, as in a netlist
+  // simulation, breaks these rules until the reset has reached every unit.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(phase[GATHER] && gather_valid && gather_count[0] == 13'd0 && count_0_rdata[15:13] != 3'd0))
         else $error("partial count above 8,191");
       assert (!(phase[LEVELS] && (stage_valid || level_last) && level_depth >= 5'd16))
@@ -1361,5 +1367,6 @@ module xpress_code_builder (
         else $error("length thresholds out of order");
     end
   end
+  `endif
 
 endmodule

@@ -323,11 +323,18 @@ module xpress_encoder (
   assign page_b1_wdata = table_write ? {work_1_rdata, work_0_rdata} : packer_data[127:64];
 
   // Check that the table and packer lines never meet
+  `ifndef SYNTHESIS
+  // Check only after the first reset. A random start state, as in a netlist
+  // simulation, breaks these rules until the reset has reached every unit.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(table_write && packer_write))
         else $error("table and packer lines in one cycle");
     end
   end
+  `endif
 
 endmodule

@@ -833,8 +833,14 @@ module xpress_engine #(
   end
 
   // Check that no two units claim one memory in the same cycle
+  `ifndef SYNTHESIS
+  // Check only after the first reset. A random start state, as in a netlist
+  // simulation, breaks these rules until the reset has reached every unit.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (!reset_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert ($onehot0({link_a0_ce, match_a0_ce, emit_a0_ce}))
         else $error("copy A bank 0 claimed by two units");
       assert ($onehot0({link_a1_ce, match_a1_ce, emit_a1_ce}))
@@ -852,5 +858,6 @@ module xpress_engine #(
         else $error("a work memory claimed by two units");
     end
   end
+  `endif
 
 endmodule

@@ -372,8 +372,14 @@ module xpress_histogram (
   end
 
   // Check the token spacing that the write-back relies on
+  `ifndef SYNTHESIS
+  // Check only after the first reset. A random start state, as in a netlist
+  // simulation, breaks these rules until the reset has reached every unit.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(flight_0[1] && pending_0 && !write_0))
         else $error("count_0 write-back overrun");
       assert (!(flight_1[1] && pending_1 && !write_1))
@@ -384,5 +390,6 @@ module xpress_histogram (
         else $error("more than 1,024 match records");
     end
   end
+  `endif
 
 endmodule

@@ -49,8 +49,14 @@ module xpress_latency_check #(
   end
 
   // Check order of entry and the age of every literal
+  `ifndef SYNTHESIS
+  // Check only after the first reset. A random start state, as in a netlist
+  // simulation, breaks these rules until the reset has reached every unit.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       if (enter_valid) begin
         assert ((enter_position == 12'd0) || (entered_before && (enter_position == expected_position)))
           else $error("xpress_latency_check: position %0d entered out of turn", enter_position);
@@ -61,5 +67,6 @@ module xpress_latency_check #(
       end
     end
   end
+  `endif
 
 endmodule

@@ -1013,8 +1013,14 @@ module xpress_match #(
   end
 
   // Check the selection against the extension and slot timing
+  `ifndef SYNTHESIS
+  // Check only after the first reset. A random start state, as in a netlist
+  // simulation, breaks these rules until the reset has reached every unit.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (32'(extension_complete) + 32'(queue_valid) + 32'(select_literal || select_literal_previous || select_match_previous) <= 32'd1)
         else $error("xpress_match: two tokens in one cycle");
       assert (!(extension_complete && extension_run && valid_pipe[8]) || (run_position < extension_best_length))
@@ -1025,6 +1031,7 @@ module xpress_match #(
         else $error("xpress_match: extension started while one is open");
     end
   end
+  `endif
 
   xpress_latency_check #(
     .LIMIT (11)

@@ -38,11 +38,18 @@ module xpress_order_fifo (
   assign head_engine = entries[read_pointer];
 
   // Check occupancy
+  `ifndef SYNTHESIS
+  // Check only after the first reset. A random start state, as in a netlist
+  // simulation, breaks these rules until the reset has reached every unit.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(push && !pop && count == 4'd8)) else $error("order FIFO pushed while full");
       assert (!(pop && count == 4'd0)) else $error("order FIFO popped while empty");
     end
   end
+  `endif
 
 endmodule
