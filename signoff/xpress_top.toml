@@ -23,6 +23,13 @@ scheme = "reset"
 from = ["rst_n", "ctl_rst_n"]
 reason = "each reset pin is asynchronous and goes only to the two-flop synchronizer of its own clock"
 
+# In functional mode the constraints leave the scan inputs out of setup timing
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "with scan_en low no scan flop takes its scan input, and the test controller holds scan_in; the top bench drives scan_in at random in every functional run and checks every output bit"
+
 # CTRL keeps byte 0 of a write, bits 1 and 0; every other register ignores writes
 [[allow]]
 what = "unread_input"

@@ -30,12 +30,42 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair limits, setup and hold on the extracted wires, with margins for the sign-off
+# Repair limits and setup on the extracted wires, with margins for the sign-off
 # extraction
 flow_step "repairing on extracted wires"
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10
+
+# Lend clock time to the west registers that take late engine links. An engine's view
+# gives its outputs up to 867 ps after its clock pin, which no repair at the top can
+# shorten, and sign-off read these paths 17 ps worse than the flow (runs r11). Each
+# such register gets delay cells on its clock pin until the flow reads 25 ps of slack;
+# the hold repair below pays for the later capture.
+flow_step "lending clock time to late engine links"
+set skew_margin 25.0
+set dbu [$block getDefUnits]
+set lent 0
+foreach round {1 2 3} {
+    set late {}
+    foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
+            -slack_max $skew_margin] {
+        if {![string match "u_engine_*" [get_full_name [$path_end startpoint]]]} continue
+        set register [get_cells -of_objects [$path_end endpoint]]
+        if {[string match "u_engine_*" [get_full_name $register]]} continue
+        dict set late [get_full_name $register] 1
+    }
+    if {![dict size $late]} break
+    foreach name [dict keys $late] {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $name/CLK] \
+            -buffer_name clkbuf_lend_$lent -net_name clknet_lend_$lent -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr lent
+    }
+    puts "round $round: [dict size $late] registers delayed"
+}
+puts "delay cells lent to engine links: $lent"
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
