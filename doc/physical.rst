@@ -143,7 +143,7 @@ the nearest M5 strap.
 Top floorplan
 -------------
 
-Two rows of four engines stand about a horizontal spine of about 25 um. The
+Two rows of four engines stand about a horizontal spine of 36 um. The
 north row is in R0 with its pins south; the south row is mirrored (MX) with
 its pins north. The plain channels between the engines of a row are at most
 12 um, and the top's own logic (6,109 cells, 805 um2 at its first synthesis,
@@ -151,11 +151,57 @@ engines aside) stands at the west end next to the ports:
 
 .. code-block:: text
 
-   width  = 4 x 144.3 + 3 x 10.8 + about 50 (top logic)  = about 660 um
-   height = 2 x 129.6 + 25 (spine) + margins              = about 290 um
+   width  = 32.4 (top logic) + 4 x 147.744 + 3 x 10.8 + margin = 658.8 um
+   height = 2 x 129.6 + 36 (spine) + margins and M6 snapping    = 300.78 um
 
 The page links run east along the spine and over the engines on the reserved
 M6 tracks, and drop to the engine pins on M7. M8 and M9 carry the supply mesh.
+
+The spine was first 25 um high. Every link between the top's logic and the
+engines or the slice enters it at its west end, and every route of that
+floorplan left 370 to 813 router faults there. At 36 um the route closes
+(runs r11). The rows are also cut over the first 16.2 um of the spine, so
+that no cell stands in its mouth, and a soft placement blockage keeps the
+west logic out of the 10.8 um beside it.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+The top's grid has rails on M1 and M2 under its own cells, M7 straps of
+0.16 um every 2.16 um for each net that cross every engine's M6 supply wires,
+and a mesh of 0.96 um M8 and 1.6 um M9 straps every 8.64 um. Bumps are
+modelled as 16 um pads on a 36 um checkerboard of VDD and VSS, each feeding
+the M9 straps of its net under it at four points, and the same points are
+sign-off's sources (``signoff/xpress_top.bumps.toml``, from ``make
+top-bumps``). ``make top-ir`` solves the final layout with each engine at the
+power of its own sign-off run (67.5 mW) and fails above the top's 2%. Its
+worst drop lies in the spine just east of the mouth, where the rails start.
+
+Sign-off's drop check draws each engine's whole current from the point of
+every M6 supply pin at the engine's centre line, so its figure includes the
+drop along the engine's own M6 wires, which belongs to the engine's 1%. On
+the first routed top it read 44 mV at engine 5, where the current of the
+pins converged on the centre line over the last 1.3 um of M6 (``ir`` in its
+current file). The top's own check stands in for it.
+
+Coupling across the reserved M6 tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every M6 track of an engine lies beside a track reserved for the top's links,
+but each level is extracted alone. The coupling is bounded by filling the
+other level's tracks with grounded wires of minimum width before extraction
+(``flow/xpress_engine/track_fill.tcl``). In the engine, 1,301 nets (60 of
+them clock nets) run 22,604 um of M6 beside a reserved track. The filled
+tracks add 2.25 pF to them, at most 8.1 fF to one net, and cost 2.8 ps of
+setup slack at SS and 0.7 ps of hold slack at FF, which the engine's margins
+cover. The engine's timing views are written from this bounded extraction.
+At the top, 1,003 nets run 21,633 um of M6 over the engines, and grounded
+neighbours on both sides add at most 16.9 fF to one link. The router's
+extraction already counts the abstract's M6 obstructions as these
+neighbours, while sign-off's extraction does not, so ``make flat-timing``
+extracts both levels with the bound. It treats the neighbours as grounded
+and leaves out switching neighbours, the engine's M5 under the links and the
+top's M7 over the engines.
 
 Clocking
 --------

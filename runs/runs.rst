@@ -119,3 +119,13 @@ in the file named in the first column.
      - 0
      - 0
      - 19,148 die, 4,214 cells
+   * - :doc:`r11_top_route_closure`
+     - 0a69c0d
+     - top
+     - routed, timing ECO, GDS
+     - +29.0 (flow extraction)
+     - 0
+     - +6.2
+     - 0
+     - 0 (router)
+     - 198,154 die, 36 um spine

@@ -205,6 +205,23 @@ foreach corner {ss ff} {
 }
 foreach line $results { puts $line }
 
+# Report the paths between registers apart from those at the ports, whose budgets count
+# from the SDC's mean clock arrival; flat, that mean takes in the engines' registers too
+set registers_from [all_registers -clock_pins]
+set registers_to [all_registers -data_pins]
+foreach corner {ss ff} {
+    foreach {kind delay} {setup max hold min} {
+        with_output_to_variable text {
+            report_checks -from $registers_from -to $registers_to -path_delay $delay -corner $corner -format end \
+                -group_path_count 1 -digits 1
+        }
+        set slacks [regexp -all -inline -line {(-?\d+\.\d+)\s+\((?:VIOLATED|MET)\)} $text]
+        if {![llength $slacks]} { flat_fail "no $kind path between registers at $corner" }
+        set worst [tcl::mathfunc::min {*}[lmap {match value} $slacks { set value }]]
+        puts [format "flat %s %s: %s between registers, worst %.1f ps" $mode $corner $kind $worst]
+    }
+}
+
 # See that the SRAMs, whose one view serves both corners, are timed at each
 set srams [get_cells -hierarchical -filter "ref_name =~ fake*" *]
 set sram_pins [get_pins -of_objects $srams -filter "direction == input"]
