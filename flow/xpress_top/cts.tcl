@@ -239,11 +239,20 @@ dict for {branch root} $branch_buffers {
     set target [expr {max($target, [branch_arrival $branch ss])}]
 }
 puts [format "latest branch at ss: %.1f ps" $target]
+
+# Clock the west logic 15 ps after the rest. The engines' views give their outputs up
+# to 867 ps after the clock pin, and the merge takes them from engines 1 and 5 with
+# under 5 ps to spare (runs r11), while the paths from the west logic into the engines
+# have over 30 ps. The ports count from the mean of the west registers, which moves
+# with them.
+set branch_lead {west 15.0}
 set padding 0
 dict for {branch root} $branch_buffers {
     set count 0
+    set want $target
+    if {[dict exists $branch_lead $branch]} { set want [expr {$target + [dict get $branch_lead $branch]}] }
     while {1} {
-        set late [expr {$target - [branch_arrival $branch ss]}]
+        set late [expr {$want - [branch_arrival $branch ss]}]
         if {$late < 8.0} break
         set input [[$root findITerm A] getNet]
         lassign [$root getLocation] x y
@@ -252,7 +261,7 @@ dict for {branch root} $branch_buffers {
         estimate_parasitics -placement
         incr count
         incr padding
-        if {$count > 40} { error "branch $branch does not come up to $target ps" }
+        if {$count > 40} { error "branch $branch does not come up to $want ps" }
     }
     puts [format "  %-10s %2d delay buffers, %.1f ps" $branch $count [branch_arrival $branch ss]]
 }

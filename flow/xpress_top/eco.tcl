@@ -45,22 +45,37 @@ repair_timing -setup -setup_margin 10
 flow_step "lending clock time to late engine links"
 set skew_margin 25.0
 set dbu [$block getDefUnits]
+
+# Registers at the ports must stay within 5% of the period (45 ps) of the mean clock
+# arrival, which sign-off checks, and they stand about 12 ps late already: one delay
+# cell put m_axis_tkeep[29] 47 ps late. They take one small buffer at most.
+set port_registers {}
+foreach inst [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
+        [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells]] {
+    set name [get_full_name $inst]
+    if {$name ne ""} { dict set port_registers $name 1 }
+}
+puts "port registers: [dict size $port_registers]"
 set lent 0
+set cells_lent {}
 foreach round {1 2 3} {
     set late {}
     foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 400 -endpoint_path_count 1 \
             -slack_max $skew_margin] {
         if {![string match "u_engine_*" [get_full_name [$path_end startpoint]]]} continue
-        set register [get_cells -of_objects [$path_end endpoint]]
-        if {[string match "u_engine_*" [get_full_name $register]]} continue
-        dict set late [get_full_name $register] 1
+        set register [get_full_name [get_cells -of_objects [$path_end endpoint]]]
+        if {[string match "u_engine_*" $register]} continue
+        if {[dict exists $port_registers $register] && [dict exists $cells_lent $register]} continue
+        dict set late $register 1
     }
     if {![dict size $late]} break
     foreach name [dict keys $late] {
         set inst [$block findInst $name]
         lassign [$inst getLocation] x y
-        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $name/CLK] \
+        set cell [expr {[dict exists $port_registers $name] ? "BUFx2_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+        insert_buffer -buffer_cell $cell -load_pins [list $name/CLK] \
             -buffer_name clkbuf_lend_$lent -net_name clknet_lend_$lent -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        dict incr cells_lent $name
         incr lent
     }
     puts "round $round: [dict size $late] registers delayed"
