@@ -49,7 +49,9 @@ foreach {layer adjustment} {M2 0.3 M3 0.3 M4 0.3 M5 0.3} {
 }
 puts [format "routing capacity cut in %.1f %.1f %.1f %.1f um" {*}$corner]
 
-# Route globally; any overflow left stops the run here
+# Route globally. The route of commit 3dc333f left 1,052 units of overflow on M2 and M4,
+# 0.6% of the die over capacity and at most 116% at the spine mouth's south side, which
+# detailed routing cleared; the report gives the places.
 flow_step "global route"
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 
