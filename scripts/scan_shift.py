@@ -241,7 +241,7 @@ def trace_chains(module, directions, count, blocks=None):
                 net = input_bit(pins, "SI")
             elif re.match(r"(BUF|HB)", master) and pin == "Y":
                 net = input_bit(pins, "A")
-            elif re.match(r"INV", master) and pin == "Y":
+            elif re.match(r"(CK)?INV", master) and pin == "Y":
                 chain.inverters += 1
                 net = input_bit(pins, "A")
             elif blocks and master in blocks and re.fullmatch(r"scan_out\[\d+\]", pin):
