@@ -129,3 +129,13 @@ in the file named in the first column.
      - 0
      - 0 (router)
      - 198,154 die, 36 um spine
+   * - :doc:`r12_top_signoff`
+     - 48b4356
+     - top
+     - whole sign-off, SIGNOFF OPEN (drop, "tool:")
+     - +6.0
+     - 0
+     - +4.0
+     - 1,052 (global route), cleared
+     - 0 (router, deck, LVS)
+     - 198,154 die, 546.3 mW
