@@ -64,7 +64,7 @@ Each figure below names its run; all come from commit `48b4356` (the engine's fr
 | Last token to code table | 3,072 cycles | 1,605 | engine bench, sign-off `goals` |
 | Sustained throughput | 3,364 B/kcycle | 4,083 B/kcycle | top bench `+test=workload`, sign-off `goals` |
 | Flat timing, top with engines, M6 coupling bounded | slack >= 0 | between registers +56.1 ps setup (SS), +12.8 / +6.2 ps hold (SS / FF); port paths -32.0 ps | `make flat-timing` |
-| Landing checks (CI) | all pass | 9 passed, 0 failed | `make check` in a fresh clone |
+| Landing checks (CI) | all pass | 9 passed, 0 failed (commit `101d99a`) | `make check` in a fresh clone with an empty HOME |
 
 Open items stand in `signoff/pending` with their figures. The run records in
 [runs/](runs/runs.rst) give the causes and fixes. Sign-off is the installed
