@@ -47,8 +47,17 @@ set skew_margin 25.0
 set dbu [$block getDefUnits]
 
 # Registers at the ports must stay within 5% of the period (45 ps) of the mean clock
-# arrival, which sign-off checks, and they stand about 12 ps late already: one delay
-# cell put m_axis_tkeep[29] 47 ps late. They take one small buffer at most.
+# arrival, which sign-off checks: one delay cell put m_axis_tkeep[29] 47 ps late, and
+# one BUFx2 48 ps in another layout. A port register takes one BUFx2 at most, and only
+# while its clock comes no more than 8 ps after the mean, which leaves 5 ps of the bound
+# for the difference between the flow's clock arrivals and sign-off's.
+proc clock_arrival_at {pin} {
+    with_output_to_variable text { report_arrival -scene ss -digits 3 $pin }
+    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { error "no clk arrival at $pin" }
+    return [expr {($early + $late) / 2}]
+}
+set port_mean [mean_clock_arrival clk ss]
+puts [format "mean clock arrival of the registers at ss: %.1f ps" $port_mean]
 set port_registers {}
 foreach inst [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
         [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells]] {
@@ -65,7 +74,14 @@ foreach round {1 2 3} {
         if {![string match "u_engine_*" [get_full_name [$path_end startpoint]]]} continue
         set register [get_full_name [get_cells -of_objects [$path_end endpoint]]]
         if {[string match "u_engine_*" $register]} continue
-        if {[dict exists $port_registers $register] && [dict exists $cells_lent $register]} continue
+        if {[dict exists $port_registers $register]} {
+            if {[dict exists $cells_lent $register]} continue
+            set ahead [expr {[clock_arrival_at [get_pins $register/CLK]] - $port_mean}]
+            if {$ahead > 8.0} {
+                puts [format "  %s: clock %.1f ps after the mean, no delay lent" $register $ahead]
+                continue
+            }
+        }
         dict set late $register 1
     }
     if {![dict size $late]} break

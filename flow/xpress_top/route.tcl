@@ -23,35 +23,9 @@ proc report_slacks {stage} {
     }
 }
 
-# Thin the global routes where the west logic meets the spine. The links between the
-# west logic and the spine slice or the engines enter the spine there, and the global
-# route fills that corner to the last track: a first detailed route still had 454
-# faults after seven passes, 389 of them within 25 um of it. With less capacity there
-# the global route sends more of them over the engines, on the reserved M6 tracks.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set spine_low 0
-set spine_high [[$block getDieArea] yMax]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "MX"} {
-        set spine_low [expr {max($spine_low, [$box yMax])}]
-    } else {
-        set spine_high [expr {min($spine_high, [$box yMin])}]
-    }
-}
-set west_edge [[lindex [[$block findRegion west_logic] getBoundaries] 0] xMax]
-set corner [list [expr {double($west_edge) / $dbu - 8}] [expr {double($spine_low) / $dbu - 8}] \
-    [expr {double($west_edge) / $dbu + 16}] [expr {double($spine_high) / $dbu + 8}]]
-foreach {layer adjustment} {M2 0.3 M3 0.3 M4 0.3 M5 0.3} {
-    set_global_routing_region_adjustment $corner -layer $layer -adjustment $adjustment
-}
-puts [format "routing capacity cut in %.1f %.1f %.1f %.1f um" {*}$corner]
-
-# Route globally. The route of commit 3dc333f left 1,052 units of overflow on M2 and M4,
-# 0.6% of the die over capacity and at most 116% at the spine mouth's south side, which
-# detailed routing cleared; the report gives the places.
+# Route globally with the full capacity of every layer. A cut of 30% on M2 to M5 where
+# the west logic meets the spine, which the 25 um spine needed, left 1,052 units of
+# overflow in that corner once the spine was 36 um and its mouth empty (runs r12).
 flow_step "global route"
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 
