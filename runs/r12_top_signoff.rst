@@ -1,7 +1,7 @@
 Top sign-off runs
 =================
 
-Two whole runs of the sign-off command followed the closed route of
+Three whole runs of the sign-off command followed the closed route of
 :doc:`r11_top_route_closure`, each with 12 cores, in both modes at every
 corner. Between them the engine was signed off again (SIGNOFF PASS, 29
 checks) after the assertion guards of commit ac76f86. Those guards were the
@@ -107,3 +107,28 @@ check had failed on it). The four-state reset runs pass.
 
 Not checked: switching neighbours of the M6 links (only grounded ones are
 bounded), and flat timing of port paths against the port registers' own mean.
+
+Third whole run, commit 55c4f5a
+-------------------------------
+
+The second run's global route still left 1,052 units of overflow, all in the
+corner where the routing script cut M2 to M5 by 30% at the spine mouth, a cut
+that the 25 um spine had needed. Without it the global route has no overflow
+and detailed routing still ends clean, but the west registers' clocks came
+later against the mean, and one BUFx2 of lent delay put m_axis_tkeep[29]
+48.5 ps after it in a copy of the flow. Port registers now take lent delay
+only while their clock comes no more than 8 ps after the mean, and none did.
+
+The run ended SIGNOFF OPEN, with 28 checks passed and the drop open with
+its "tool:" reason (5.21% VDD, 6.27% VSS). Setup was +0.8 ps at SS and hold
++5.1 ps at FF, DRC ran on 410 windows in 2,401 s, and ``--record`` wrote the
+top's figures to ``runs/signoff.csv``. The excerpt in
+``signoff/reports/xpress_top.txt`` is of this run. Its setup margin is less
+than the second run's +6.0 ps, which was traded for a global route without
+overflow.
+
+On this layout the top's own drop check read 1.59% on VDD and 1.44% on VSS,
+the 36 scan chains shift, every instance is approved (16.4% SLVT), and flat
+timing met setup (+5.4 ps at SS) and hold (+26.3 ps at SS, +10.3 ps at FF)
+between registers and failed on port paths (output setup -50.1 ps, input
+hold -29.9 ps at SS and -26.2 ps at FF), as before.

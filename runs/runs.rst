@@ -139,3 +139,13 @@ in the file named in the first column.
      - 1,052 (global route), cleared
      - 0 (router, deck, LVS)
      - 198,154 die, 546.3 mW
+   * - :doc:`r12_top_signoff` (third run)
+     - 55c4f5a
+     - top
+     - whole sign-off, SIGNOFF OPEN (drop, "tool:")
+     - +0.8
+     - 0
+     - +5.1
+     - 0
+     - 0 (router, deck, LVS)
+     - 198,154 die, 546.1 mW

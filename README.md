@@ -18,14 +18,16 @@ The picture is the routed engine, 147.744 x 129.6 um. The routed top,
 and its global-route congestion in
 [doc/images/xpress_top_congestion.png](doc/images/xpress_top_congestion.png)
 (both from `make top-final-picture` and the congestion picture of
-`make top-route`, scaled to 1,400 pixels).
+`make top-route`, scaled to 1,400 pixels). In the congestion picture the
+engines show as full, since their abstract closes M1 to M5 and two of every
+three M6 tracks to the top.
 
 ## State
 
 **The engine is signed off; the top is routed clean and open on one item.**
 The routed engine gives SIGNOFF PASS in a whole run of the sign-off command
 at commit `0a69c0d`, after the assertion guards ([signoff/reports/xpress_engine.txt](signoff/reports/xpress_engine.txt)). The top is routed to GDS with no router violation, and its whole
-run at commit `48b4356` ends SIGNOFF OPEN: 28 checks passed, DRC and LVS among them, and nothing failed ([signoff/reports/xpress_top.txt](signoff/reports/xpress_top.txt)). Its one open item is the static drop, which sign-off reads at
+run at commit `55c4f5a` ends SIGNOFF OPEN: 28 checks passed, DRC and LVS among them, and nothing failed ([signoff/reports/xpress_top.txt](signoff/reports/xpress_top.txt)). Its one open item is the static drop, which sign-off reads at
 5.21% on VDD and 6.27% on VSS against 2% with a model that draws each engine's whole current at its
 centre line; the row in `signoff/pending` starts with "tool:", and the top's
 own drop check (`make top-ir`) stands in: 1.59% on VDD and 1.44% on VSS
@@ -37,7 +39,7 @@ changes followed it, each with its reason
 ([runs/r10_code_builder_case.rst](runs/r10_code_builder_case.rst), and the
 assertion guards of commit `ac76f86` in runs r12), and the top's outline grew
 by 3.7% for a 36 um spine ([runs/r11_top_route_closure.rst](runs/r11_top_route_closure.rst)).
-Each figure below names its run; all come from commit `48b4356` (the engine's from `0a69c0d`).
+Each figure below names its run; the top's come from commit `55c4f5a`, the engine's from `0a69c0d`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,22 +50,22 @@ Each figure below names its run; all come from commit `48b4356` (the engine's fr
 | Engine cells (planned 24,000) | 72,000 (1.5 x 48,000) | 26,603 | same, `size` |
 | Engine power at TT, workload | recorded | 67.6 mW | same, `power` |
 | Engine bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 29 of 30 and 18 of 20 | same |
-| Top setup at SS, 5% OCV | slack >= 0 | +6.0 ps | top sign-off |
-| Top hold at FF | slack >= 0 | +4.0 ps | same |
+| Top setup at SS, 5% OCV | slack >= 0 | +0.8 ps | top sign-off |
+| Top hold at FF | slack >= 0 | +5.1 ps | same |
 | Top port skew, clock slew | 5% of the period, 60 ps | met | same, `clocks` |
 | Top router violations, DRC, LVS | none | 0 router violations; DRC clean on 410 of 2,046 windows; LVS clean | same |
 | Top bench, coverage, mutants, netlist simulation | as the engine's | pass; 30 of 30 and 19 of 20 mutants; netlist simulation 18 of 18 | same |
 | Top static IR drop | 2% (the top's share) | 5.21% on VDD and 6.27% on VSS (sign-off, open, "tool:"); 1.59% VDD, 1.44% VSS (own check) | top sign-off; `make top-ir` |
-| Top power at TT, workload | recorded | 546.3 mW (eight engines at 67.6 mW) | top sign-off, `power` |
-| Global route of the top | no overflow | 1,052 units on M2 and M4 (0.6% of the die), cleared by detailed routing | `make top-route`, `route.log` |
+| Top power at TT, workload | recorded | 546.1 mW (eight engines at 67.6 mW) | top sign-off, `power` |
+| Global route of the top | no overflow | 0 | `make top-route`, `route.log`; map in `doc/images/xpress_top_congestion.png` |
 | Instances outside the approved list | 0 | 0 (routed engine), 0 (routed top) | `scripts/check_cells.py`, reports in `signoff/reports/instances_*.txt` |
-| SLVT share of instances | under 35% | 3.1% (routed engine), 22.1% (routed top) | same |
+| SLVT share of instances | under 35% | 3.1% (routed engine), 16.4% (routed top) | same |
 | Engine utilization | 53% | 54.4% placed, 55.3% routed | `make engine-check-floorplan` |
 | Channels between engines | 12 um | 10.8 um | `make top-check-channels` |
 | Page turnaround, 2,048 tokens or fewer | 9,600 cycles | 8,060 | engine bench, sign-off `goals` |
 | Last token to code table | 3,072 cycles | 1,605 | engine bench, sign-off `goals` |
 | Sustained throughput | 3,364 B/kcycle | 4,083 B/kcycle | top bench `+test=workload`, sign-off `goals` |
-| Flat timing, top with engines, M6 coupling bounded | slack >= 0 | between registers +56.1 ps setup (SS), +12.8 / +6.2 ps hold (SS / FF); port paths -32.0 ps | `make flat-timing` |
+| Flat timing, top with engines, M6 coupling bounded | slack >= 0 | between registers +5.4 ps setup (SS), +26.3 / +10.3 ps hold (SS / FF); port paths -50.1 ps setup, -29.9 ps hold (listed) | `make flat-timing` |
 | Landing checks (CI) | all pass | 9 passed, 0 failed (commit `101d99a`) | `make check` in a fresh clone with an empty HOME |
 
 Open items stand in `signoff/pending` with their figures. The run records in
