@@ -66,7 +66,7 @@ Each figure below names its run; the top's come from commit `55c4f5a`, the engin
 | Last token to code table | 3,072 cycles | 1,605 | engine bench, sign-off `goals` |
 | Sustained throughput | 3,364 B/kcycle | 4,083 B/kcycle | top bench `+test=workload`, sign-off `goals` |
 | Flat timing, top with engines, M6 coupling bounded | slack >= 0 | between registers +5.4 ps setup (SS), +26.3 / +10.3 ps hold (SS / FF); port paths -50.1 ps setup, -29.9 ps hold (listed) | `make flat-timing` |
-| Landing checks (CI) | all pass | 9 passed, 0 failed (commit `101d99a`) | `make check` in a fresh clone with an empty HOME |
+| Landing checks (CI) | all pass | 9 passed, 0 failed (commit `1021b9e`, 20 minutes) | `make check` in a fresh clone with an empty HOME |
 
 Open items stand in `signoff/pending` with their figures. The run records in
 [runs/](runs/runs.rst) give the causes and fixes. Sign-off is the installed
