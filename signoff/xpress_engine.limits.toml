@@ -33,3 +33,6 @@ max = 9600                     # page turnaround for pages of 2,048 tokens or fe
 figure = "bench_max_build_cycles"
 max = 3072                     # last token to a ready code table
 
+[[goal]]
+figure = "die_area_um2"
+max = 19150                   # the frozen outline, 147.744 x 129.6 um, at 53% utilization

@@ -55,3 +55,7 @@ output_ns = [0.0, 0.82]
 [[goal]]
 figure = "bench_bytes_per_kcycle"
 min = 3364                     # 3.7 GB/s at 1.1 GHz, in the sustained workload
+
+[[goal]]
+figure = "die_area_um2"
+max = 198160                   # the frozen outline, 658.8 x 300.78 um: eight engines, channels and spine
