@@ -29,6 +29,10 @@ run_check() {
 # Model and its decoder
 run_check model python3 -m pytest -q tests/model
 
+# Approved cell list against one written afresh from the installed Liberty
+run_check cell_list bash -c "rm -rf $log_dir/cells && python3 scripts/make_cell_list.py --out-dir $log_dir/cells \
+    && diff -r -u flow/cells $log_dir/cells"
+
 # Function of each level: bench, coverage and mutants
 run_check engine_function signoff run signoff/xpress_engine.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/engine_function
