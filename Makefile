@@ -27,7 +27,8 @@ endef
 
 .PHONY: FORCE help cells engine-synth engine-counts engine-floorplan engine-pdn engine-scan engine-place \
         engine-picture engine-check-cells engine-check-floorplan engine clean-engine top-synth tool-versions \
-        engine-equivalence engine-cts engine-route engine-eco engine-final engine-gds engine-final-picture
+        engine-equivalence engine-cts engine-route engine-eco engine-final engine-gds engine-final-picture \
+        engine-cells-report top-cells-report
 
 help:
 	@echo "make engine            synthesis to placement of xpress_engine, with checks and picture"
@@ -36,6 +37,7 @@ help:
 	@echo "make engine-floorplan | engine-pdn | engine-scan | engine-place | engine-picture"
 	@echo "make engine-cts | engine-route | engine-final | engine-gds | engine-final-picture"
 	@echo "make engine-check-cells | engine-check-floorplan"
+	@echo "make engine-cells-report | top-cells-report"
 	@echo "make top-synth         synthesis of xpress_top with the engines as black boxes"
 	@echo "make cells             regenerate the approved cell list"
 
@@ -172,6 +174,12 @@ engine-check-cells: $(ENGINE)/place.odb
 engine-check-floorplan: $(ENGINE)/place.odb
 	python3 scripts/check_floorplan.py $(ENGINE)/place.def
 
+# Instance report of the final engine
+engine-cells-report: $(ENGINE_FINAL).odb
+	@mkdir -p $(OWN_CHECKS)
+	python3 scripts/check_cells.py $(ENGINE_FINAL).def --macros $(subst $() ,$(comma),$(SRAM_MASTERS)) \
+	    --made-by "make $@" --report $(OWN_CHECKS)/instances_xpress_engine.txt
+
 comma := ,
 
 # Equivalence of the synthesized and the placed engine with the RTL
@@ -213,29 +221,24 @@ check:
 
 # Checks of the project's own, beside the sign-off command
 OWN_CHECKS := $(BUILD)/ownchecks
-TOP_LATEST_DB = $(firstword $(wildcard $(TOP)/final/xpress_top.odb $(TOP)/route.odb $(TOP)/cts.odb $(TOP)/place.odb))
 
 .PHONY: engine-scan-shift top-scan-shift reset-fourstate flat-timing
+
+# Instance report of the final top
+top-cells-report: $(TOP)/final/xpress_top.odb
+	@mkdir -p $(OWN_CHECKS)
+	python3 scripts/check_cells.py $(TOP)/final/xpress_top.def --macros xpress_engine \
+	    --made-by "make $@" --report $(OWN_CHECKS)/instances_xpress_top.txt
 
 # Scan shift through every chain of the final engine
 engine-scan-shift: $(ENGINE_FINAL).odb
 	python3 scripts/scan_shift.py --level engine --engine-netlist $(ENGINE_FINAL).v --engine-log $(ENGINE)/place.log \
 	    --work $(OWN_CHECKS)/engine_scan_shift --threads $(THREADS)
 
-# Scan shift through the top's 36 chains, with the final engine in every slot. Before
-# the top is finished, its netlist is written from its latest database.
-top-scan-shift: $(ENGINE_FINAL).odb
-	@mkdir -p $(OWN_CHECKS)/top_scan_shift
-	@if [ -f $(TOP)/final/xpress_top.v ]; then \
-	    echo "top netlist: $(TOP)/final/xpress_top.v"; \
-	    cp $(TOP)/final/xpress_top.v $(OWN_CHECKS)/top_scan_shift/xpress_top.v; \
-	else \
-	    echo "top netlist: written from $(TOP_LATEST_DB), since the top is not finished"; \
-	    SCAN_DATABASE=$(TOP_LATEST_DB) SCAN_NETLIST=$(OWN_CHECKS)/top_scan_shift/xpress_top.v \
-	    $(PLACE_ROUTE) scripts/scan_shift.tcl > $(OWN_CHECKS)/top_scan_shift/netlist.log 2>&1 || exit 1; \
-	fi
+# Scan shift through the top's 36 chains, with the final engine in every slot
+top-scan-shift: $(ENGINE_FINAL).odb $(TOP_FINAL).odb
 	python3 scripts/scan_shift.py --level top --engine-netlist $(ENGINE_FINAL).v --engine-log $(ENGINE)/place.log \
-	    --top-netlist $(OWN_CHECKS)/top_scan_shift/xpress_top.v --top-log $(TOP)/place.log \
+	    --top-netlist $(TOP_FINAL).v --top-log $(TOP)/place.log \
 	    --work $(OWN_CHECKS)/top_scan_shift --threads $(THREADS)
 
 # Four-state reset runs of the engine and top RTL, each reset alone, and of the final engine
@@ -247,67 +250,14 @@ reset-fourstate:
 	done; \
 	exit $$failed
 
-# Flat timing of the top with every engine, in both modes at SS and FF. By default each
-# level is extracted here with the other level's M6 tracks filled by grounded wires
-# (FLAT_COUPLING=bound). With FLAT_COUPLING=none sign-off's parasitics are taken when
-# they are newer than the layout. A top that is not finished has its wires estimated
-# from placement, and fails.
+# Flat timing of the top with every engine, in both modes at SS and FF, with the port
+# budgets counted from the top's own reference registers. Each level is extracted with
+# the other level's M6 tracks filled by grounded wires (FLAT_COUPLING=bound), or
+# without them (none).
 FLAT_COUPLING ?= bound
-export FLAT_COUPLING
-FLAT := $(OWN_CHECKS)/flat_timing
-ENGINE_PARASITICS ?= $(BUILD)/signoff/xpress_engine_full/parasitics
-TOP_PARASITICS ?= $(BUILD)/signoff/xpress_top_full/parasitics
-FLAT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_THREADS=$(THREADS) $(PLACE_ROUTE) scripts/flat_timing.tcl
 
-flat-timing: $(ENGINE_FINAL).odb
-	@mkdir -p $(FLAT)
-	@echo "coupling across the reserved M6 tracks: $(FLAT_COUPLING)"
-	@if [ "$(FLAT_COUPLING)" = none ] && [ $(ENGINE_PARASITICS)/SS.spef -nt $(ENGINE_FINAL).def ] && [ $(ENGINE_PARASITICS)/FF.spef -nt $(ENGINE_FINAL).def ]; then \
-	    echo "engine parasitics: sign-off's, from $(ENGINE_PARASITICS)"; \
-	    ln -sfn $(abspath $(ENGINE_PARASITICS))/SS.spef $(FLAT)/xpress_engine_ss.spef; \
-	    ln -sfn $(abspath $(ENGINE_PARASITICS))/FF.spef $(FLAT)/xpress_engine_ff.spef; \
-	else \
-	    echo "engine parasitics: extracted from $(ENGINE_FINAL).odb, since sign-off's are missing or older"; \
-	    FLAT_STEP=extract FLAT_DB=$(ENGINE_FINAL).odb FLAT_SPEF=$(FLAT)/xpress_engine.spef \
-	    $(FLAT_RUN) > $(FLAT)/engine_extract.log 2>&1 || { tail -n 5 $(FLAT)/engine_extract.log; exit 1; }; \
-	    ln -sfn xpress_engine.spef $(FLAT)/xpress_engine_ss.spef; \
-	    ln -sfn xpress_engine.spef $(FLAT)/xpress_engine_ff.spef; \
-	fi
-	@rm -f $(FLAT)/top.settings
-	@if [ "$(FLAT_COUPLING)" = none ] && [ -f $(TOP)/final/xpress_top.v ] && [ $(TOP_PARASITICS)/SS.spef -nt $(TOP)/final/xpress_top.def ] \
-	        && [ $(TOP_PARASITICS)/FF.spef -nt $(TOP)/final/xpress_top.def ]; then \
-	    echo "top: $(TOP)/final/xpress_top.v, sign-off's parasitics from $(TOP_PARASITICS)"; \
-	    cp $(TOP)/final/xpress_top.v $(FLAT)/xpress_top.v; \
-	    ln -sfn $(abspath $(TOP_PARASITICS))/SS.spef $(FLAT)/xpress_top_ss.spef; \
-	    ln -sfn $(abspath $(TOP_PARASITICS))/FF.spef $(FLAT)/xpress_top_ff.spef; \
-	    echo "FLAT_TOP_TREE=1 FLAT_TOP_ESTIMATED=0" > $(FLAT)/top.settings; \
-	elif [ -f $(TOP)/final/xpress_top.odb ]; then \
-	    echo "top: $(TOP)/final/xpress_top.v, parasitics extracted from $(TOP)/final/xpress_top.odb"; \
-	    cp $(TOP)/final/xpress_top.v $(FLAT)/xpress_top.v; \
-	    FLAT_STEP=extract FLAT_DB=$(TOP)/final/xpress_top.odb FLAT_SPEF=$(FLAT)/xpress_top.spef \
-	    $(FLAT_RUN) > $(FLAT)/top_extract.log 2>&1 || { tail -n 5 $(FLAT)/top_extract.log; exit 1; }; \
-	    echo "FLAT_TOP_TREE=1 FLAT_TOP_ESTIMATED=0" > $(FLAT)/top.settings; \
-	elif [ -n "$(TOP_LATEST_DB)" ]; then \
-	    echo "top: not finished; netlist and wires estimated from $(TOP_LATEST_DB)"; \
-	    FLAT_STEP=estimate FLAT_DB=$(TOP_LATEST_DB) FLAT_SPEF=$(FLAT)/xpress_top.spef FLAT_NETLIST=$(FLAT)/xpress_top.v \
-	    $(FLAT_RUN) > $(FLAT)/top_estimate.log 2>&1 || { tail -n 5 $(FLAT)/top_estimate.log; exit 1; }; \
-	    case $(TOP_LATEST_DB) in *place.odb) tree=0 ;; *) tree=1 ;; esac; \
-	    echo "FLAT_TOP_TREE=$$tree FLAT_TOP_ESTIMATED=1" > $(FLAT)/top.settings; \
-	else \
-	    echo "FLAT TIMING FAIL: the top has no database"; exit 1; \
-	fi
-	@[ -e $(FLAT)/xpress_top_ss.spef ] || ln -sfn xpress_top.spef $(FLAT)/xpress_top_ss.spef
-	@[ -e $(FLAT)/xpress_top_ff.spef ] || ln -sfn xpress_top.spef $(FLAT)/xpress_top_ff.spef
-	@failed=0; \
-	for mode in func shift; do \
-	    env $$(cat $(FLAT)/top.settings) FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(FLAT)/xpress_top.v \
-	        FLAT_ENGINE_NETLIST=$(ENGINE_FINAL).v FLAT_TOP_SDC=constraints/xpress_top.$$mode.sdc \
-	        FLAT_ENGINE_SPEF_SS=$(FLAT)/xpress_engine_ss.spef FLAT_ENGINE_SPEF_FF=$(FLAT)/xpress_engine_ff.spef \
-	        FLAT_TOP_SPEF_SS=$(FLAT)/xpress_top_ss.spef FLAT_TOP_SPEF_FF=$(FLAT)/xpress_top_ff.spef \
-	        FLAT_REPORTS=$(FLAT)/reports $(FLAT_RUN) > $(FLAT)/$$mode.log 2>&1; \
-	    status=$$?; \
-	    grep -E "^(mode|engines|parasitics|drivers|  no parasitics|clocks|flat|SRAM|paths|FLAT)" $(FLAT)/$$mode.log; \
-	    grep -q "^FLAT TIMING" $(FLAT)/$$mode.log || { tail -n 5 $(FLAT)/$$mode.log; echo "FLAT TIMING FAIL: mode $$mode stopped"; }; \
-	    [ $$status -eq 0 ] || failed=1; \
-	done; \
-	exit $$failed
+flat-timing: $(ENGINE_FINAL).odb $(TOP_FINAL).odb $(ENGINE_VIEWS)/xpress_engine_ss.lib $(ENGINE_VIEWS)/xpress_engine_ff.lib
+	BUILD=$(BUILD) THREADS=$(THREADS) FLAT_COUPLING=$(FLAT_COUPLING) PLATFORM_DIR=$(PLATFORM_DIR) \
+	PLACE_ROUTE="$(PLACE_ROUTE)" bash scripts/flat_timing.sh
+include flow/signoff.mk
+include flow/views.mk

@@ -40,6 +40,15 @@ proc read_srams {corners} {
     }
 }
 
+# Clock arrival at a register's clock pin, midway between early and late
+proc clock_at {pin clock corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin] }
+    if {![regexp "\\($clock \\^\\) r (-?\[\\d.\]+):(-?\[\\d.\]+)" $text -> early late]} {
+        flat_fail "no $clock arrival at $pin at $corner"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
 # Extract a block's routed database. FLAT_COUPLING=bound first fills, in memory, the M6
 # tracks that the levels share with grounded wires: at an engine every track reserved for
 # the top's links, and at the top every track that an engine keeps for its own wires.
@@ -66,31 +75,42 @@ if {$step eq "extract"} {
     exit 0
 }
 
-# Estimate the wires of a placed database from where the cells stand, for a level that
-# is not routed yet, and write its netlist
-if {$step eq "estimate"} {
-    set database [flat_need [flat_env FLAT_DB] "database"]
-    set spef [flat_env FLAT_SPEF]
-    set netlist [flat_env FLAT_NETLIST]
-    puts "estimating the wires of $database from placement"
-    define_corners ss
-    read_corner ss SS
-    read_srams ss
-    read_db $database
-    source $platform/setRC.tcl
-    set_layer_rc -layer M8 -resistance 8.4e-3
-    set_layer_rc -layer M9 -resistance 8.9e-3
-    set_wire_rc -signal -layers {M4 M5 M6 M7}
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement -spef_file $spef
-    set physical {}
-    foreach library [[ord::get_db] getLibs] {
-        foreach master [$library getMasters] {
-            if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
-        }
+# Find the reference register of the port budgets in the top's own timing, with the
+# engines as their timing views, as sign-off times it: the register of each clock whose
+# clock arrives nearest the mean over the top's registers at both corners
+if {$step eq "reference"} {
+    set database [flat_need [flat_env FLAT_DB] "top database"]
+    set views [flat_env FLAT_ENGINE_VIEWS]
+    set top_sdc [flat_need [flat_env FLAT_TOP_SDC] "top constraints"]
+    set output [flat_env FLAT_REFERENCE]
+    define_corners ss ff
+    foreach corner {ss ff} {
+        read_corner $corner [string toupper $corner]
+        read_liberty -corner $corner [flat_need $views/xpress_engine_$corner.lib "engine view ($corner)"]
+        set spef($corner) [flat_need [flat_env FLAT_TOP_SPEF_[string toupper $corner]] "top parasitics ($corner)"]
     }
-    write_verilog -remove_cells $physical $netlist
-    puts "wrote $spef and $netlist"
+    read_db $database
+    foreach corner {ss ff} { read_spef -corner $corner $spef($corner) }
+    set ::clock_tree_built 1
+    read_sdc $top_sdc
+    set_propagated_clock [all_clocks]
+    set lines {}
+    foreach clock {clk ctl_clk} {
+        set words [at_mean_arrival $clock]
+        if {[lsearch $words -reference_pin] < 0} { flat_fail "no reference register for $clock: its clock is not propagated" }
+        set pin [get_full_name [lindex $words end]]
+        set line [list $clock $pin]
+        foreach corner {ss ff} {
+            lappend line $corner [format %.2f [mean_clock_arrival $clock $corner]] [format %.2f [clock_at $pin $clock $corner]]
+        }
+        puts [format "reference for %s: %s, mean and own arrival %s %s / %s, %s %s / %s ps" $clock $pin {*}[lrange $line 2 end]]
+        lappend lines $line
+    }
+    set handle [open $output w]
+    puts $handle "# Reference registers of the port budgets in the top's own timing; written by scripts/flat_timing.tcl"
+    foreach line $lines { puts $handle $line }
+    close $handle
+    puts "wrote $output"
     exit 0
 }
 
@@ -103,7 +123,6 @@ set engine_spef(ss) [flat_need [flat_env FLAT_ENGINE_SPEF_SS] "engine parasitics
 set engine_spef(ff) [flat_need [flat_env FLAT_ENGINE_SPEF_FF] "engine parasitics (ff)"]
 set top_spef(ss) [flat_need [flat_env FLAT_TOP_SPEF_SS] "top parasitics (ss)"]
 set top_spef(ff) [flat_need [flat_env FLAT_TOP_SPEF_FF] "top parasitics (ff)"]
-set top_estimated [expr {[flat_env FLAT_TOP_ESTIMATED 0] != 0}]
 set report_dir [flat_env FLAT_REPORTS]
 file mkdir $report_dir
 set started [clock seconds]
@@ -164,16 +183,53 @@ regexp {Found (\d+) partially unannotated drivers} $text -> partial
 puts "drivers without parasitics: $listed, partly annotated: $partial, of these with a load: [llength $unannotated] (report $annotation)"
 foreach name [lrange $unannotated 0 9] { puts "  no parasitics: $name" }
 
-# Read the mode's constraints. Before the top has its clock tree, every clock stays
-# ideal, the engines' trees too, since the top's unbuffered clock net would dominate.
-set top_tree [expr {[flat_env FLAT_TOP_TREE 1] != 0}]
-set ::clock_tree_built $top_tree
-read_sdc $top_sdc
-if {$top_tree} {
-    set_propagated_clock [all_clocks]
-    puts "clocks: propagated through the top's tree and the engines'"
-} else {
-    puts "clocks: ideal, since the top has no clock tree yet"
+# Read the mode's constraints, with the port budgets counted from the reference register
+# of the top's own timing. Flat, the SDC's mean clock arrival would take in the engines'
+# registers as well, so that a budget would mean something else than at sign-off.
+set reference [flat_need [flat_env FLAT_REFERENCE] "reference registers"]
+set handle [open $reference]
+set references {}
+foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 8} { flat_fail "unreadable line in $reference: $line" }
+    dict set references [lindex $line 0] $line
+}
+close $handle
+foreach clock {clk ctl_clk} {
+    if {![dict exists $references $clock]} { flat_fail "$reference names no reference register for $clock" }
+    set pin [lindex [dict get $references $clock] 1]
+    if {[get_pins -quiet $pin] eq ""} { flat_fail "the reference register $pin of $clock is not in the flat design" }
+    set ::flat_reference($clock) $pin
+}
+set handle [open $top_sdc]
+set text [read $handle]
+close $handle
+set override {proc at_mean_arrival {clock} { list -clock $clock -reference_pin [get_pins $::flat_reference($clock)] }}
+set count [regsub -line {^source\s+\S*/sdc\.tcl\s*$} $text "&\n$override" text]
+if {$count != 1} { flat_fail "$top_sdc sources the clock arrival helper $count times, not once" }
+set flat_sdc [file join $report_dir constraints_$mode.sdc]
+set handle [open $flat_sdc w]
+puts -nonewline $handle $text
+close $handle
+
+# Propagate every clock through the trees of both levels
+set ::clock_tree_built 1
+read_sdc $flat_sdc
+set_propagated_clock [all_clocks]
+puts "clocks: propagated through the top's tree and the engines'"
+
+# Hold the reference registers' clock arrival to the top's own timing
+foreach clock {clk ctl_clk} {
+    lassign [dict get $references $clock] name pin ss_tag ss_mean ss_top ff_tag ff_mean ff_top
+    foreach corner {ss ff} top [list $ss_top $ff_top] mean [list $ss_mean $ff_mean] {
+        set flat [clock_at $pin $clock $corner]
+        puts [format "reference %s at %s: %s, %.1f ps flat, %.1f ps in the top's timing, mean %.1f ps" \
+            $clock $corner $pin $flat $top $mean]
+        if {abs($flat - $top) > 5.0} {
+            lappend reference_faults [format "%s's reference register arrives %.1f ps flat and %.1f ps in the top's timing at %s" \
+                $clock $flat $top $corner]
+        }
+    }
 }
 
 # Give the SRAMs, whose view is typical only, twice the cell derate, as each engine does
@@ -205,8 +261,7 @@ foreach corner {ss ff} {
 }
 foreach line $results { puts $line }
 
-# Report the paths between registers apart from those at the ports, whose budgets count
-# from the SDC's mean clock arrival; flat, that mean takes in the engines' registers too
+# Report the paths between registers apart from those at the ports
 set registers_from [all_registers -clock_pins]
 set registers_to [all_registers -data_pins]
 foreach corner {ss ff} {
@@ -237,10 +292,9 @@ puts "paths in $report_dir, [expr {[clock seconds] - $started}] s"
 
 # Judge the run
 set faults {}
+if {[info exists reference_faults]} { set faults $reference_faults }
 if {[llength $unannotated] > 0} { lappend faults "[llength $unannotated] driven nets without full parasitics" }
 if {$negative > 0} { lappend faults "negative slack at $negative corners" }
-if {$top_estimated} { lappend faults "the top's wires are estimated from placement, not extracted" }
-if {!$top_tree} { lappend faults "the top has no clock tree" }
 if {[llength $srams] != 96} { lappend faults "[llength $srams] SRAMs, not 96" }
 set faults [concat $faults $sram_faults]
 if {[llength $faults]} { flat_fail "mode $mode: [join $faults {; }]" }
