@@ -110,5 +110,6 @@ which the project requires and does not ship.
 | `python3 model/xpress_model.py generate tests/cases` | the case files |
 | `signoff run signoff/xpress_engine.toml` | full sign-off of the engine |
 | `signoff run signoff/xpress_top.toml` | full sign-off of the top, after the engine's |
+| `make signoff` | both levels rebuilt to GDS, sign-off of the engine and then the top, and every own check, with one line per step in `build/signoff_all/summary.txt` (`SIGNOFF_FLAGS="--release --record"` is passed to sign-off, and `STEPS` or `SKIP` runs some steps only) |
 
 Build outputs go to `build/`, which may be a link to a folder elsewhere.
