@@ -59,8 +59,16 @@ proc clock_arrival_at {pin} {
 set port_mean [mean_clock_arrival clk ss]
 puts [format "mean clock arrival of the registers at ss: %.1f ps" $port_mean]
 set port_registers {}
-foreach inst [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
-        [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells]] {
+
+# Leave the scan ports out, since scan enable reaches every scan flop and would make
+# every register a port register
+proc data_ports {ports} {
+    lmap port $ports { if {[regexp {^scan_} [get_full_name $port]]} continue; set port }
+}
+set data_inputs [data_ports [all_inputs -no_clocks]]
+set data_outputs [data_ports [all_outputs]]
+foreach inst [concat [get_fanin -to $data_outputs -startpoints_only -only_cells] \
+        [get_fanout -from $data_inputs -endpoints_only -only_cells]] {
     set name [get_full_name $inst]
     if {$name ne ""} { dict set port_registers $name 1 }
 }
@@ -97,7 +105,7 @@ foreach round {1 2 3} {
     puts "round $round: [dict size $late] registers delayed"
 }
 puts "delay cells lent to engine links: $lent"
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
 
@@ -122,11 +130,35 @@ global_connect
 global_route -end_incremental -congestion_report_file $dir/eco_congestion.rpt
 
 flow_step "detailed route"
+proc count_violations {report} {
+    detailed_route -check_only -output_drc $report
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
 detailed_route -output_drc $dir/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
-detailed_route -check_only -output_drc $dir/eco_drc.rpt
-set handle [open $dir/eco_drc.rpt]
-set violations [regexp -all -line {^violation type:} [read $handle]]
-close $handle
+set violations [count_violations $dir/eco_drc.rpt]
+
+# Route the nets of any short left again from scratch. Cells that the ECO places at the
+# east end of the spine mouth can leave a short there that further passes keep.
+foreach round {1 2} {
+    if {$violations == 0} break
+    set handle [open $dir/eco_drc.rpt]
+    set nets [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+    close $handle
+    puts "router violations after call $round: $violations, routing [llength $nets] nets again"
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -congestion_report_file $dir/eco_congestion_$round.rpt
+    detailed_route -output_drc $dir/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
+    set violations [count_violations $dir/eco_drc.rpt]
+}
 puts "router violations: $violations (report $dir/eco_drc.rpt)"
 
 flow_save eco
