@@ -190,6 +190,7 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--jobs", default="4", help="cores of each sign-off run")
+    parser.add_argument("--engine-jobs", default="", help="cores of the engine's sign-off run, if not --jobs")
     parser.add_argument("--signoff-flags", default="", help="more options of signoff run, e.g. '--release --record'")
     parser.add_argument("--steps", default="", help="run only these steps")
     parser.add_argument("--skip", default="", help="leave these steps out")
@@ -237,7 +238,8 @@ def main():
 
         log = logs / f"{step.name}.log"
         if step.kind == "signoff":
-            command = ["signoff", "run", f"signoff/{step.level}.toml", "-j", args.jobs,
+            jobs = args.engine_jobs if step.level == "xpress_engine" and args.engine_jobs else args.jobs
+            command = ["signoff", "run", f"signoff/{step.level}.toml", "-j", jobs,
                        "--out", f"{args.build}/signoff/{step.level}"] + flags
         elif step.kind == "excerpt":
             command = ["python3", "scripts/signoff_excerpt.py", shown(logs / f"{step.after[0]}.log"),
