@@ -57,7 +57,7 @@ def make_steps():
         Step("top-ir", "own", needs=["top-gds"], passed=r"^static drop within", failed=r"static drop over"),
         Step("flat-timing", "own", needs=["engine-gds", "top-gds"], passed=r"^FLAT TIMING PASS: mode", failed=r"^FLAT TIMING FAIL", count=2),
         Step("views", "build", needs=["engine-gds", "engine-views", "top-gds"]),
-        Step("views-readback", "own", needs=["views"], passed=r"^READBACK DONE", failed=r"^READBACK FAIL"),
+        Step("views-readback", "own", needs=["views"], passed=r"^VIEWS READBACK PASS", failed=r"^VIEWS READBACK FAIL"),
     ]
 
 
