@@ -172,7 +172,8 @@ the clock edge as it arrives, on average, at the top's registers, not from the
 clock pin. The hand-off SDC gives that mean arrival as a number for each
 corner, and your clock tree must deliver the edge to your own registers at the
 same time. Top sign-off kept every port register's clock within 5% of the
-period of that mean (top sign-off at commit ``55c4f5a``). Every minimum delay
+period of that mean; the worst, ``m_axis_tdata[247]``, stood 19.9 ps from it
+at SS (release run of commit ``dd090ea``). Every minimum delay
 is 0 ps.
 
 .. list-table::
@@ -280,7 +281,7 @@ Current
 
 The mean current of each rail is the top's recorded power divided by the
 typical supply. The power is 546.1 mW at TT with the activity of the top
-bench's sustained workload (top sign-off at commit ``55c4f5a``), and the
+bench's sustained workload (release run of commit ``dd090ea``), and the
 kit's TT Liberty gives a nominal supply of 0.7 V.
 
 .. list-table::
@@ -319,12 +320,12 @@ top.
      - 1%
      - 7 mV
      - 0.64% and 0.56%
-     - engine sign-off at commit ``0a69c0d``
+     - engine sign-off, release run of commit ``dd090ea``
    * - top
      - 2%
      - 14 mV
      - 1.59% and 1.44%
-     - ``make top-ir`` on the top of commit ``55c4f5a``
+     - ``make top-ir``, release run of commit ``dd090ea``
 
 The top's drop item in sign-off is open, and its row in ``signoff/pending``
 gives a reason that starts with "tool:". Sign-off's solver draws each
@@ -402,16 +403,26 @@ checks. The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
      - the final netlist, once with supply pins and once without
      - none
    * - SPEF
-     - parasitics of the final layout, the same at both corners because
-       ASAP7 has one set of extraction rules
-     - SS, FF
+     - parasitics of the final layout from the platform's extraction rules
+       (``rcx_patterns.rules``), the same at every corner because ASAP7 has
+       one set of rules; the engine's with its reserved M6 tracks filled by
+       grounded wires, as for its timing models
+     - SS, TT, FF
    * - SDC
      - each mode (``func``, ``shift``) at each corner, as plain SDC with the
        mean clock arrival resolved to numbers
-     - each corner
+     - SS, TT, FF
    * - manifest
      - file, size, sha256 and commit of every view
      - none
+
+The resolved SDC counts each budget from the mean of the registers' early and
+late clock arrival, where the project's constraints take the early or late
+arrival of one reference register, derates included. On the layout of commit
+``dc467da`` the two forms agreed within 0.1 ps at SS, while at FF the resolved
+form read the top's hold 4.8 ps better (11.3 ps against 6.5 ps in the
+router's timer). Time hold at FF with the project's constraints where you
+can.
 
 The approved cell list (``flow/cells/approved_cells.txt``) and its generator
 (``scripts/make_cell_list.py``) come with the views, and the instance reports
@@ -427,14 +438,17 @@ their pins.
 Every timing figure through an SRAM is therefore an estimate, and DRC and LVS
 do not see inside the macros.
 
-The engine's power (67.6 mW, engine sign-off at commit ``0a69c0d``) and the
+The engine's power (67.6 mW, engine sign-off in the release run of commit
+``dd090ea``) and the
 top's rest on the same typical SRAM views and on the activity of the
 workload bench. They and the currents above are estimates.
 
 The top is timed against the engine's Liberty views, not the engine's
-netlist, and the top's timing and its own views rest on them. The project's
-own flat timing of the top with every engine (``make flat-timing`` on the top
-of commit ``55c4f5a``) met setup and hold between registers. It missed on
-port paths (output setup -50.1 ps and input hold -29.9 ps at SS), because
-flat, the mean clock arrival takes in the engines' scan flops and falls before
-the west port registers. The item is listed as open in ``signoff/pending``.
+netlist, and the top's timing and its own views rest on them. The engine's
+views carry a second clock-to-output arc on every output, which for
+``out_keep`` lies about 490 ps above any path of the engine, so the top's
+setup slack at sign-off (+2.1 ps) is pessimistic on those paths. The project's
+own flat timing of the top with every engine (``make flat-timing``) links the
+real netlists and passed in both modes in the release run: setup +4.8 ps at SS
+and hold +10.3 ps at FF, port paths included, with the port budgets counted as
+in sign-off.

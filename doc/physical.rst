@@ -173,16 +173,56 @@ and a mesh of 0.96 um M8 and 1.6 um M9 straps every 8.64 um. Bumps are
 modelled as 16 um pads on a 36 um checkerboard of VDD and VSS, each feeding
 the M9 straps of its net under it at four points, and the same points are
 sign-off's sources (``signoff/xpress_top.bumps.toml``, from ``make
-top-bumps``). ``make top-ir`` solves the final layout with each engine at the
-power of its own sign-off run (67.5 mW) and fails above the top's 2%. Its
-worst drop lies in the spine just east of the mouth, where the rails start.
+top-bumps``).
+
+``make top-ir`` solves each rail of the final layout from those bump points,
+with M8 and M9 at the kit's 0.401 ohm a square. Every engine draws the power
+of the engine's own sign-off run, as ``--record`` wrote it to
+``runs/signoff.csv`` (the workload's activity at TT), set on the engine
+instance. The solver takes an instance's current at the grid nodes of its
+supply pins, so each engine's current enters where the top's M7 straps cross
+the engine's M6 supply pins, along the whole engine. In the solver's wire
+currents, engine 5's 96.4 mA on VDD passed through 3,864 such vias, 15.1 to
+16.7 mA in each sixth of the engine's width (tools/README.rst). The top's own cells take
+their Liberty power with wires estimated from placement. The check fails above
+the top's 2%. It failed once, at 2.06% on VDD, on the coarser grid with M7
+straps every 4.32 um (runs r11), which is why the straps stand every 2.16 um.
+Its worst drop lies in the spine just east of the mouth, where the rails
+start.
 
 Sign-off's drop check draws each engine's whole current from the point of
 every M6 supply pin at the engine's centre line, so its figure includes the
-drop along the engine's own M6 wires, which belongs to the engine's 1%. On
-the first routed top it read 44 mV at engine 5, where the current of the
-pins converged on the centre line over the last 1.3 um of M6 (``ir`` in its
-current file). The top's own check stands in for it.
+drop along the engine's own M6 wires, which belongs to the engine's 1%. Its
+current file shows the current of each of an engine's M6 rails running along
+the rail to the centre line (run records r12 and r13). The top's own check
+stands in for it, and the item stays open with a reason that starts with
+"tool:". The engine's abstract, pins and grid are left as the engine needs
+them.
+
+The two shares add per rail. The engine's sign-off and the top's own check
+together give the drop from a bump to an engine's rails, which the
+specification holds to 3%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Engine (sign-off)
+     - Top (``make top-ir``)
+     - Sum
+     - Limit
+   * - VDD
+     - 0.64%
+     - 1.59%
+     - 2.23%
+     - 3%
+   * - VSS
+     - 0.56%
+     - 1.44%
+     - 2.00%
+     - 3%
+
+The figures are from the release run of commit ``dd090ea`` (runs r13).
 
 Coupling across the reserved M6 tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,6 +242,22 @@ neighbours, while sign-off's extraction does not, so ``make flat-timing``
 extracts both levels with the bound. It treats the neighbours as grounded
 and leaves out switching neighbours, the engine's M5 under the links and the
 top's M7 over the engines.
+
+Flat timing across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` links the top's final netlist with the final engine
+netlist in all eight slots, annotates each copy with its extraction, and
+times both modes at SS and FF. The top's port budgets count from the register
+whose clock arrives nearest the mean over the top's registers, at both
+corners, as sign-off counts them. Flat, the SDC's own mean would take in the
+engines' registers as well, which are many more and clocked earlier, so that
+a budget would mean something else than at sign-off. A first step therefore
+times the top with the engines' views, as sign-off does, and writes that
+register for each clock; the flat session takes it as the reference pin, and
+fails when the register's clock arrives more than 5 ps away from the top's own
+figure. The paths between registers are reported apart as well.
+
 
 Clocking
 --------

@@ -149,3 +149,33 @@ in the file named in the first column.
      - 0
      - 0 (router, deck, LVS)
      - 198,154 die, 546.1 mW
+   * - :doc:`r13_top_margins_release` (trials)
+     - dc467da
+     - top
+     - ECO and routing trials in a copy of the flow, slack and clocks checks
+     - -2.1 to +2.7
+     - 0
+     - +10.6 to +11.1
+     - 0
+     - 0 to 14 router shorts
+     - n/a
+   * - :doc:`r13_top_margins_release` (release, engine)
+     - dd090ea
+     - engine
+     - make signoff from a clean checkout, SIGNOFF PASS; PASS with --release
+     - +96.9
+     - 0
+     - +10.7
+     - 0
+     - 0 (router, deck, LVS)
+     - 19,148 die, 67.6 mW
+   * - :doc:`r13_top_margins_release` (release, top)
+     - dd090ea
+     - top
+     - make signoff from a clean checkout, SIGNOFF OPEN (drop, "tool:")
+     - +2.1
+     - 0
+     - +11.1
+     - 0
+     - 0 (router, deck, LVS)
+     - 198,150 die, 546.1 mW
