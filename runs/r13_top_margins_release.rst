@@ -25,7 +25,7 @@ ports and register-to-port paths are left out below: none came within 71 ps.
    * - engine 5 into the west logic (merge)
      - +0.8
      - 199
-     - over 42
+     - over 150 (engine 4 into the merge: +37.8)
    * - engines 3 and 7 into the spine slice
      - +34.3
      - 6
@@ -33,7 +33,7 @@ ports and register-to-port paths are left out below: none came within 71 ps.
    * - west logic into engine 5 (``out_ready``)
      - +35.5
      - 26
-     - over 148
+     - over 150
    * - page input ports into the dispatch
      - +44.9
      - 251
@@ -41,7 +41,7 @@ ports and register-to-port paths are left out below: none came within 71 ps.
    * - west logic into engine 1
      - +71.8
      - 18
-     - over 91
+     - over 99
    * - west logic to west logic
      - +68.6
      - 15
@@ -261,7 +261,8 @@ views-readback`` read every one back in the timer and the layout viewer
 (``VIEWS READBACK PASS``). The manifests name commit dd090ea as dirty, since
 ``--record`` had already rewritten ``runs/signoff.csv`` in the checkout; that
 file is committed after the run. The landing checks (``.ci/run`` in a fresh
-clone with an empty HOME) passed at 98fe0cb, 10 of 10.
+clone with an empty HOME) passed 10 of 10 at 98fe0cb and again at 37c025a,
+the commit that records this run (845 s of checks).
 
 Sign-off's current file for VSS shows the drop item's cause. Along one of
 engine 7's 56 M6 rails (y = 67.6 um) the current grows toward the engine's

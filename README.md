@@ -90,7 +90,7 @@ before the outlines were frozen in the locked limits.
 | Page turnaround, 2,048 tokens or fewer | 9,600 cycles | 8,060 | engine bench, sign-off `goals` |
 | Last token to code table | 3,072 cycles | 1,605 | engine bench, sign-off `goals` |
 | Sustained throughput | 3,364 B/kcycle | 4,083 B/kcycle | top bench `+test=workload`, sign-off `goals` |
-| Landing checks (CI) | all pass | 10 passed, 0 failed (commit `98fe0cb`, 1,114 s of checks; the release commit changes only `make signoff`'s bookkeeping and a pending row's text) | `.ci/run` in a fresh clone with an empty HOME |
+| Landing checks (CI) | all pass | 10 passed, 0 failed (commit `37c025a`, 845 s of checks; it differs from the release commit in records and documents only) | `.ci/run` in a fresh clone with an empty HOME |
 
 ### Size against the plan
 
