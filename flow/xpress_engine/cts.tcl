@@ -157,6 +157,30 @@ foreach bterm [$block getBTerms] {
     incr port_buffers
 }
 puts "input ports buffered: $port_buffers"
+
+# Give each output whose net also reaches the engine's own logic a buffer of its own.
+# Otherwise the port's load at the top slows the engine's paths to its other outputs, and
+# a timing view, which gives each output's arc at its own load alone, can't follow that.
+flow_step "buffering shared output ports"
+set split_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set loads [expr {[llength [$net getBTerms]] - 1}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {!$loads} continue
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
+        -buffer_name port_drive_$name -net_name port_drive_net_$name
+    set driver [[[$bterm getNet] getFirstOutput] getInst]
+    if {![string match port_drive_* [$driver getName]]} { error "no buffer was put ahead of [$bterm getName]" }
+    $driver setDoNotTouch 1
+    puts "  [$bterm getName]: $loads other loads"
+    incr split_nets
+}
+puts "shared output ports buffered: $split_nets"
 detailed_placement
 
 # Repair setup at the slow corner
