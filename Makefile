@@ -259,5 +259,13 @@ FLAT_COUPLING ?= bound
 flat-timing: $(ENGINE_FINAL).odb $(TOP_FINAL).odb $(ENGINE_VIEWS)/xpress_engine_ss.lib $(ENGINE_VIEWS)/xpress_engine_ff.lib
 	BUILD=$(BUILD) THREADS=$(THREADS) FLAT_COUPLING=$(FLAT_COUPLING) PLATFORM_DIR=$(PLATFORM_DIR) \
 	PLACE_ROUTE="$(PLACE_ROUTE)" bash scripts/flat_timing.sh
+# Engine port budgets from the top's paths, with the engine's constraints held against
+# them. It reads the parasitics of flat-timing and needs no other target, so BUILD may
+# name a finished build.
+.PHONY: engine-budgets
+engine-budgets:
+	BUILD=$(BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_ROUTE="$(PLACE_ROUTE)" \
+	bash scripts/engine_budgets.sh
+
 include flow/signoff.mk
 include flow/views.mk

@@ -28,18 +28,24 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 6 [all_outputs]
 set_max_transition 80 [all_outputs]
 
-# Port budgets: the tester and the top's scan routing take 40% of the shift period
-# on the scan ports. The functional ports keep the same share, as they still
-# launch and capture while the chains shift.
+# Port budgets: the functional ports take 40% of the shift period, as they still
+# launch and capture while the chains shift. The scan ports take the tester's 40% at
+# the top's pins and the top's scan routing, derived in the physical design document.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set top_share 4000
 
 # Scan ports
-set_input_delay {*}$outside -max $top_share [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $top_share [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# The minima come out as in functional mode, since the top's scan pins keep a 0 ps
+# minimum in both modes.
+set_input_delay {*}$outside -min 55 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -min 5 [get_ports {scan_out[*]}]
+# Scan enable reaches engine 5 last, at 4,423.2 ps, plus 50 ps.
+set_input_delay {*}$outside -max 4475 [get_ports scan_en]
+# The chains from the top's west pins reach engine 7 last, at 5,345.1 ps, plus 50 ps.
+set_input_delay {*}$outside -max 5400 [get_ports {scan_in[*]}]
+# Engine 7's chains reach the top's pins last, at 5,043.9 ps, plus 50 ps.
+set_output_delay {*}$outside -max 5095 [get_ports {scan_out[*]}]
 
 # Functional ports
 set functional_inputs [get_ports {in_data[*] in_last in_valid out_ready cfg_force_raw rst_n}]

@@ -290,6 +290,521 @@ ports alike. Every input is driven by a BUFx4 (drive 4, within the limit of
 scan ports, and the functional ports that still toggle, take 40% of the
 10 ns period (4,000 ps).
 
+Engine port budgets
+-------------------
+
+The 40% share above was the plan's estimate of the top's side of every engine
+port. The budgets in the engine's constraints are now measured instead: the
+top's paths to and from each port of each engine are timed flat, with the real
+netlists of both levels, and each budget is the measured extreme with an
+allowance for a changed top. They replace the uniform share in functional mode
+and on the scan ports in shift mode.
+
+Derivation
+~~~~~~~~~~
+
+Every figure counts from the mean clock arrival of the engine's own registers,
+midway between early and late, as the engine's constraints count
+(``at_mean_arrival clk``). In the flat design each engine has its own mean over
+its 6,217 registers: 291.2 to 306.6 ps at FF and 467.9 to 515.9 ps at SS. The
+top's side of a port is split into three parts:
+
+.. code-block:: text
+
+   input delay   = (launch clock - engine mean) + clock-to-output + spine
+   output, -max  = setup time + spine - (capture clock - engine mean)
+   output, -min  = spine - hold time - (capture clock - engine mean)
+
+The launch clock is the clock arrival at the top's register, early at FF for a
+minimum and late at SS for a maximum. The capture clock is the top register's
+early arrival at SS, less the period, or its late arrival at FF. The spine is
+the wire and logic between that register and the engine pin. The scan ports
+connect to the top's pins instead of registers: the arrival at the top's pin,
+which is the top's port budget counted from the top's reference register,
+stands for clock and clock-to-output, and the top's output budget stands for
+the setup or hold time. Clock uncertainty is left out, because the engine's own
+check applies the same 27 ps and 8 ps again.
+
+OpenSTA's ``set_output_delay -min d`` requires the data at the port no earlier
+than the capture edge minus d. On one register driving a port, ``-min 50`` put
+the hold check's required time at -50.0 ps and ``-min -50`` at +50.0 ps. A
+negative minimum therefore holds the engine's output until that long after the
+mean. It comes out negative wherever the top's capturing register is clocked
+later than the engine's mean by more than the spine less the hold time.
+
+A block's pin is no node of the timing graph, so the arrival at the pin is
+taken at the engine's first cell behind an input and at its last cell ahead of
+an output. The engine's own wire between the pin and that cell, at most 6.8 ps
+at SS (``scan_in[0]``), is counted on the top's side.
+
+For every port of every engine the worst path through the pin is timed at FF
+and at SS. A group's minimum is the smallest over its ports and the eight
+engines, less the minimum allowance. A lower minimum costs the engine no more
+than a few hold buffers. The maximum is taken for each signal alone, plus the
+maximum allowance, because the signals of one group reach the engine over
+different top paths. One maximum for the page link (650 ps) would leave
+``in_valid`` 155.2 ps short in the engine's own timing, and one for the coded
+link (605 ps) would leave ``out_valid`` 79.2 ps short. Budgets are rounded
+outward to 5 ps. Ports that the top leaves open in functional mode keep the
+planned 364 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Allowance
+     - Value
+     - Reason
+   * - minimum
+     - 25 ps
+     - The engines' mean clock arrival at FF spreads over 15.4 ps, which a
+       rebuilt top tree can shift between a slice and its engines, and 10 ps
+       more covers a slice register placed closer to its engines or an engine
+       tree that comes out slower. It also
+       covers up to 6.8 ps by which the flat hold check of an output is
+       stricter than the sum above.
+   * - maximum
+     - 50 ps
+     - The flat setup check of a port is up to 32.1 ps stricter than the sum
+       above (``in_last``). The spine's slow transition slows the engine's
+       first cell beyond what the constraints' BUFx4 driver gives
+       (``in_last`` reaches engine 5's port buffer with a 148 ps slew at SS,
+       where the driver gives 15 ps, and the buffer takes 69.1 ps instead of
+       34.7 ps), and the top's tree carries its own derate. 18 ps more cover a
+       top path that grows or an engine tree that comes out faster, which moves
+       the engine's mean earlier.
+
+Budgets
+~~~~~~~
+
+In the tables, clock is the launch or capture clock against the engine's mean,
+register is the clock-to-output for an input and the setup or hold time for an
+output, and the engines' spine is the shortest (FF) or longest (SS) spine of
+each of the eight engines, from the least to the most. Times are in ps.
+
+.. list-table:: Page link in
+   :header-rows: 1
+
+   * - Ports
+     - Bound
+     - Worst at
+     - Clock
+     - Register
+     - Spine
+     - Delay
+     - Engines' spine
+     - Budget
+   * - ``in_data``, ``in_last``, ``in_valid``
+     - min, FF
+     - engine 6, ``in_data[26]``, from the east slice
+     - -8.2
+     - 28.1
+     - 29.1
+     - 48.9
+     - 20 to 86
+     - 20
+   * - ``in_data``
+     - max, SS
+     - engine 1, ``in_data[42]``, from dispatch
+     - +96.8
+     - 107.3
+     - 395.9
+     - 600.0
+     - 144 to 396
+     - 650
+   * - ``in_last``
+     - max, SS
+     - engine 5, from dispatch
+     - +98.0
+     - 77.5
+     - 198.0
+     - 373.5
+     - 64 to 208
+     - 425
+   * - ``in_valid``
+     - max, SS
+     - engine 4, from dispatch
+     - +85.1
+     - 166.7
+     - 95.5
+     - 347.3
+     - 59 to 195
+     - 400
+   * - ``in_ready``
+     - min, FF
+     - engine 0, to dispatch
+     - +52.3
+     - 6.6
+     - 39.3
+     - -19.6
+     - 39 to 136
+     - -45
+   * - ``in_ready``
+     - max, SS
+     - engine 3, to the east slice
+     - +0.6
+     - 60.1
+     - 232.2
+     - 291.6
+     - 76 to 259
+     - 345
+
+.. list-table:: Coded link out
+   :header-rows: 1
+
+   * - Ports
+     - Bound
+     - Worst at
+     - Clock
+     - Register
+     - Spine
+     - Delay
+     - Engines' spine
+     - Budget
+   * - ``out_data``, ``out_keep``, ``out_user``, ``out_valid``, ``out_last``
+     - min, FF
+     - engine 4, ``out_keep[9]``, to the merge
+     - +68.1
+     - 5.0
+     - 68.9
+     - -4.3
+     - 36 to 78
+     - -30
+   * - ``out_data``
+     - max, SS
+     - engine 5, ``out_data[85]``, to the merge
+     - +19.8
+     - 36.3
+     - 535.2
+     - 551.7
+     - 269 to 535
+     - 605
+   * - ``out_keep``
+     - max, SS
+     - engine 3, ``out_keep[6]``, to the east slice
+     - -0.8
+     - 22.9
+     - 436.7
+     - 460.4
+     - 269 to 437
+     - 515
+   * - ``out_user``
+     - max, SS
+     - engine 3, ``out_user[0]``, to the east slice
+     - -1.6
+     - 33.8
+     - 442.2
+     - 477.6
+     - 253 to 446
+     - 530
+   * - ``out_valid``
+     - max, SS
+     - engine 5, to the merge
+     - +21.5
+     - 38.2
+     - 416.1
+     - 432.8
+     - 261 to 416
+     - 485
+   * - ``out_last``
+     - max, SS
+     - engine 1, to the merge
+     - +21.2
+     - 25.7
+     - 365.3
+     - 369.7
+     - 199 to 365
+     - 420
+   * - ``out_ready``
+     - min, FF
+     - engine 0, from the merge
+     - +7.5
+     - 25.9
+     - 65.2
+     - 98.6
+     - 63 to 125
+     - 70
+   * - ``out_ready``
+     - max, SS
+     - engine 5, from the merge
+     - +99.4
+     - 72.6
+     - 268.9
+     - 440.9
+     - 167 to 269
+     - 495
+
+.. list-table:: Configuration and status
+   :header-rows: 1
+
+   * - Ports
+     - Bound
+     - Worst at
+     - Clock
+     - Register
+     - Spine
+     - Delay
+     - Engines' spine
+     - Budget
+   * - ``cfg_force_raw``
+     - min, FF
+     - engine 2, from the east slice
+     - -10.5
+     - 51.8
+     - 35.2
+     - 76.5
+     - 35 to 141
+     - 50
+   * - ``cfg_force_raw``
+     - max, SS
+     - engine 5, from dispatch
+     - +98.7
+     - 168.9
+     - 200.2
+     - 467.8
+     - 82 to 254
+     - 520
+   * - ``stat_*``
+     - min, FF
+     - engine 0, ``stat_busy``, to the counters
+     - +51.7
+     - 6.5
+     - 68.9
+     - 10.7
+     - 53 to 126
+     - -15
+   * - ``stat_busy``
+     - max, SS
+     - engine 7, to the east slice
+     - +2.0
+     - 48.3
+     - 261.5
+     - 307.8
+     - 117 to 277
+     - 360
+   * - ``stat_raw``
+     - max, SS
+     - engine 1, to the counters
+     - +19.4
+     - 31.0
+     - 356.2
+     - 367.7
+     - 103 to 356
+     - 420
+   * - ``stat_overflow``
+     - max, SS
+     - engine 1, to the counters
+     - +18.3
+     - 36.7
+     - 391.6
+     - 410.0
+     - 134 to 392
+     - 460
+   * - ``stat_phase``, ``stat_page_done``
+     - max
+     - left open by the top
+     -
+     -
+     -
+     -
+     -
+     - 364
+
+.. list-table:: Reset and scan, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Bound
+     - Worst at
+     - Clock
+     - Register
+     - Spine
+     - Delay
+     - Engines' spine
+     - Budget
+   * - ``rst_n``
+     - min, FF
+     - engine 2, from the east slice
+     - -10.1
+     - 45.0
+     - 27.7
+     - 62.6
+     - 28 to 142
+     - 35
+   * - ``rst_n``
+     - max, SS
+     - engine 5, from the synchronizer
+     - +97.6
+     - 58.9
+     - 298.0
+     - 454.5
+     - 83 to 298
+     - 505
+   * - ``scan_en``, ``scan_in``
+     - min, FF
+     - engine 4, ``scan_en``, from the top's pin
+     - +6.2
+     - 0
+     - 73.9
+     - 80.2
+     - 74 to 159
+     - 55
+   * - ``scan_out``
+     - min, FF
+     - engine 4, ``scan_out[3]``, to the top's pin
+     - +49.2
+     - 0
+     - 82.9
+     - 33.6
+     - 83 to 325
+     - 5
+   * - scan ports
+     - max
+     - no path in this mode
+     -
+     -
+     -
+     -
+     -
+     - 364
+
+In functional mode ``scan_en`` is held at 0 and the top times its scan pins
+for hold only, so the scan ports keep 364 ps as their maximum. The minimum of
+``scan_en`` is timed with it switching, as the flow's hold repair does. Its
+maximum, timed the same way, is 473.2 ps (engine 5), made of the top's 50 ps
+token budget at its pin and 327 ps of the top's scan enable buffers. No
+functional path uses it.
+
+In shift mode the top's scan pins take 4,000 ps each way, and the same
+derivation applies to the engine's scan ports. The minima come out exactly as
+in functional mode, because the top's scan pins keep a 0 ps minimum in both.
+
+.. list-table:: Scan ports, shift mode
+   :header-rows: 1
+
+   * - Ports
+     - Bound
+     - Worst at
+     - Clock
+     - Register
+     - Spine
+     - Delay
+     - Engines' spine
+     - Budget
+   * - ``scan_en``, ``scan_in``
+     - min, FF
+     - as in functional mode
+     - +6.2
+     - 0
+     - 73.9
+     - 80.2
+     - 74 to 159
+     - 55
+   * - ``scan_out``
+     - min, FF
+     - as in functional mode
+     - +49.2
+     - 0
+     - 82.9
+     - 33.6
+     - 83 to 325
+     - 5
+   * - ``scan_en``
+     - max, SS
+     - engine 5, from the top's pin
+     - +4,095.8
+     - 0
+     - 327.4
+     - 4,423.2
+     - 162 to 327
+     - 4,475
+   * - ``scan_in``
+     - max, SS
+     - engine 7, ``scan_in[0]``, from the top's pin
+     - +4,132.3
+     - 0
+     - 1,212.8
+     - 5,345.1
+     - 301 to 1,213
+     - 5,400
+   * - ``scan_out``
+     - max, SS
+     - engine 7, ``scan_out[0]``, to the top's pin
+     - +51.4
+     - 4,000
+     - 1,095.3
+     - 5,043.9
+     - 245 to 1,095
+     - 5,095
+
+The top's paths exceed the planned 364 ps on twelve of the fifteen connected
+functional signals, and the shift-mode scan ports exceed 4,000 ps. Most of it
+comes from the top's clock tree, which clocks the dispatch, merge and
+synchronizer registers up to 99.4 ps after an engine's mean at SS, and from the
+spine, up to 535.2 ps at SS (engine 5's data through the AND-OR chain to the
+merge). The flat design still meets setup, because the engine's side of each
+port is shorter than its planned 518 ps.
+
+Checking the constraints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's constraints are honest when its own timing of a port is never
+looser than the flat timing of the same port in any engine: the engine's own
+slack must not exceed the flat slack, at FF for hold and at SS for setup. The
+measurement therefore also times the engine alone against its constraints,
+once as written and once with every port delay at 0 ps, and compares the
+slacks port by port. The second timing gives the loosest value each budget
+could take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraints
+     - Result
+     - Worst signals
+   * - release 1.0 (0 ps and 364 ps on every port)
+     - fails, 17 signals looser than the flat paths
+     - ``in_data`` maximum 259.8 ps looser, ``in_ready`` minimum 19.2 ps
+       looser
+   * - these budgets
+     - passes
+     - ``in_valid`` maximum 6.2 ps, ``out_keep`` minimum 18.9 ps and
+       ``in_last`` maximum 19.4 ps stricter than the flat paths
+
+The minima let the engine drop the hold buffers that the 0 ps minimum put on
+its input paths. On the release layout the flat hold slack of each input port,
+less the engine's own hold buffers on the path, is still at least 45.3 ps at
+FF (``rst_n``), so the flat hold stays well above +8 ps without them. In the
+engine's own timing without those buffers the hold slack under the new minima
+is about 15.5 ps on ``in_data``, 20.5 ps on ``in_last``, 20.8 ps on
+``scan_in`` and 8.7 ps on ``rst_n``, so only ``rst_n`` would keep a buffer
+under the repair's 10 ps margin. Since the engine's own hold check is at least
+as strict as the flat one on every port, a hold repair of the engine carries
+over to the flat design.
+
+The engine of release 1.0 was built against the planned share. Against the
+new maxima its own setup fails on two ports. ``in_data`` falls to -46.9 ps at
+``in_data[79]``, a path that carries 71 ps of hold buffers at SS, and without
+its hold buffers the worst ``in_data`` path would have +9.3 ps. ``out_ready``
+falls to -1.8 ps. Every other port keeps at least 17.3 ps of setup, and every
+port keeps its hold, with 2.6 ps at least (``out_data``). The engine must be
+rebuilt against these constraints before its sign-off passes again.
+
+Measuring again
+~~~~~~~~~~~~~~~
+
+``make engine-budgets`` runs ``scripts/engine_budgets.sh`` on the layout in
+``BUILD``. It needs the parasitics of ``make flat-timing`` and stops when they
+were extracted from other databases. It finds the top's reference registers,
+measures every engine port of the flat design in both modes
+(``FLAT_STEP=budgets`` of ``scripts/flat_timing.tcl``), times the engine alone
+against its constraints (``FLAT_STEP=budgets_engine``), and writes the
+derivation and the check to ``build/budgets/budgets.txt``. It fails when the
+engine's own timing of any port is looser than a flat path. The allowances
+stand in ``scripts/engine_budgets.py``. The figures above come from the layout
+of release 1.0 (commit ``dd090ea``) and its flat run's parasitics, by
+``scripts/engine_budgets.sh`` with ``BUILD`` pointed at the release build, in
+about a minute with four threads.
+
 Constraints by mode
 -------------------
 

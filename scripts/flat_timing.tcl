@@ -114,6 +114,25 @@ if {$step eq "reference"} {
     exit 0
 }
 
+# Time the engine alone against its own constraints, for the engines' port budgets
+if {$step eq "budgets_engine"} {
+    set database [flat_need [flat_env FLAT_DB] "engine database"]
+    set engine_sdc [flat_need [flat_env FLAT_ENGINE_SDC] "engine constraints"]
+    define_corners ss ff
+    read_corner ss SS
+    read_corner ff FF
+    read_srams {ss ff}
+    read_db $database
+    foreach corner {ss ff} {
+        read_spef -corner $corner [flat_need [flat_env FLAT_ENGINE_SPEF_[string toupper $corner]] "engine parasitics ($corner)"]
+    }
+    set ::clock_tree_built 1
+    read_sdc $engine_sdc
+    set_propagated_clock [all_clocks]
+    source [file join [file dirname [info script]] engine_budgets.tcl]
+    exit 0
+}
+
 # Time the top with every engine flat, in one mode at the slow and the fast corner
 set mode [flat_env FLAT_MODE]
 set top_netlist [flat_need [flat_env FLAT_TOP_NETLIST] "top netlist"]
@@ -238,6 +257,12 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
+
+# Measure the engines' port budgets on the session as read, and stop there
+if {$step eq "budgets"} {
+    source [file join [file dirname [info script]] engine_budgets.tcl]
+    exit 0
+}
 
 # Report setup at both corners and hold at both
 set negative 0

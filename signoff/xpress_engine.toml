@@ -14,22 +14,139 @@ sdc = ["constraints/xpress_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/xpress_engine.shift.sdc"]
 
-# Partition budgets: the top's slices and spine take 40% of the period
+# Partition budgets, derived from the top's paths in the physical design document. The
+# first entry of each mode holds the loosest bounds, and each port's own entry holds its
+# constraints' values.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.364]
-output_ns = [0.0, 0.364]
+input_ns = [0.070, 0.364]
+output_ns = [0.005, 0.345]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6
 
 [[timing.port]]
+name = "in_data*"
+modes = ["func"]
+input_ns = [0.020, 0.650]
+
+[[timing.port]]
+name = "in_last"
+modes = ["func"]
+input_ns = [0.020, 0.425]
+
+[[timing.port]]
+name = "in_valid"
+modes = ["func"]
+input_ns = [0.020, 0.400]
+
+[[timing.port]]
+name = "in_ready"
+modes = ["func"]
+output_ns = [-0.045, 0.345]
+
+[[timing.port]]
+name = "out_data*"
+modes = ["func"]
+output_ns = [-0.030, 0.605]
+
+[[timing.port]]
+name = "out_keep*"
+modes = ["func"]
+output_ns = [-0.030, 0.515]
+
+[[timing.port]]
+name = "out_user*"
+modes = ["func"]
+output_ns = [-0.030, 0.530]
+
+[[timing.port]]
+name = "out_valid"
+modes = ["func"]
+output_ns = [-0.030, 0.485]
+
+[[timing.port]]
+name = "out_last"
+modes = ["func"]
+output_ns = [-0.030, 0.420]
+
+[[timing.port]]
+name = "out_ready"
+modes = ["func"]
+input_ns = [0.070, 0.495]
+
+[[timing.port]]
+name = "cfg_force_raw"
+modes = ["func"]
+input_ns = [0.050, 0.520]
+
+[[timing.port]]
+name = "stat_busy"
+modes = ["func"]
+output_ns = [-0.015, 0.360]
+
+[[timing.port]]
+name = "stat_raw"
+modes = ["func"]
+output_ns = [-0.015, 0.420]
+
+[[timing.port]]
+name = "stat_overflow"
+modes = ["func"]
+output_ns = [-0.015, 0.460]
+
+[[timing.port]]
+name = "stat_phase*"
+modes = ["func"]
+output_ns = [-0.015, 0.364]
+
+[[timing.port]]
+name = "stat_page_done"
+modes = ["func"]
+output_ns = [-0.015, 0.364]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.035, 0.505]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.055, 0.364]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.055, 0.364]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.005, 0.364]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.055, 4.0]
+output_ns = [0.005, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.055, 4.475]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.055, 5.400]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.005, 5.095]
 
 [[macro]]
 name = "fakeram_256x64"
