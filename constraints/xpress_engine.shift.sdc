@@ -48,9 +48,16 @@ set_input_delay {*}$outside -max 5400 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 5095 [get_ports {scan_out[*]}]
 
 # Functional ports
+# The top's paths are the same in both modes, so each group keeps its functional
+# minimum, and the flow's hold repair, which runs in functional mode, covers this mode.
 set functional_inputs [get_ports {in_data[*] in_last in_valid out_ready cfg_force_raw rst_n}]
 set functional_outputs [get_ports {in_ready out_data[*] out_keep[*] out_user[*] out_valid out_last stat_busy stat_phase[*] stat_page_done stat_raw stat_overflow}]
 set_input_delay {*}$outside -max $top_share $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
+set_input_delay {*}$outside -min 20 [get_ports {in_data[*] in_last in_valid}]
+set_input_delay {*}$outside -min 70 [get_ports out_ready]
+set_input_delay {*}$outside -min 50 [get_ports cfg_force_raw]
+set_input_delay {*}$outside -min 35 [get_ports rst_n]
 set_output_delay {*}$outside -max $top_share $functional_outputs
-set_output_delay {*}$outside -min 0 $functional_outputs
+set_output_delay {*}$outside -min -45 [get_ports in_ready]
+set_output_delay {*}$outside -min -30 [get_ports {out_data[*] out_keep[*] out_user[*] out_valid out_last}]
+set_output_delay {*}$outside -min -15 [get_ports {stat_busy stat_phase[*] stat_page_done stat_raw stat_overflow}]

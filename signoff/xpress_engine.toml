@@ -128,10 +128,90 @@ output_ns = [0.005, 0.364]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.055, 4.0]
+input_ns = [0.070, 4.0]
 output_ns = [0.005, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6
+
+[[timing.port]]
+name = "in_data*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+
+[[timing.port]]
+name = "in_last"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+
+[[timing.port]]
+name = "in_valid"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+
+[[timing.port]]
+name = "cfg_force_raw"
+modes = ["shift"]
+input_ns = [0.050, 4.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.035, 4.0]
+
+[[timing.port]]
+name = "in_ready"
+modes = ["shift"]
+output_ns = [-0.045, 4.0]
+
+[[timing.port]]
+name = "out_data*"
+modes = ["shift"]
+output_ns = [-0.030, 4.0]
+
+[[timing.port]]
+name = "out_keep*"
+modes = ["shift"]
+output_ns = [-0.030, 4.0]
+
+[[timing.port]]
+name = "out_user*"
+modes = ["shift"]
+output_ns = [-0.030, 4.0]
+
+[[timing.port]]
+name = "out_valid"
+modes = ["shift"]
+output_ns = [-0.030, 4.0]
+
+[[timing.port]]
+name = "out_last"
+modes = ["shift"]
+output_ns = [-0.030, 4.0]
+
+[[timing.port]]
+name = "stat_busy"
+modes = ["shift"]
+output_ns = [-0.015, 4.0]
+
+[[timing.port]]
+name = "stat_raw"
+modes = ["shift"]
+output_ns = [-0.015, 4.0]
+
+[[timing.port]]
+name = "stat_overflow"
+modes = ["shift"]
+output_ns = [-0.015, 4.0]
+
+[[timing.port]]
+name = "stat_phase*"
+modes = ["shift"]
+output_ns = [-0.015, 4.0]
+
+[[timing.port]]
+name = "stat_page_done"
+modes = ["shift"]
+output_ns = [-0.015, 4.0]
 
 [[timing.port]]
 name = "scan_en"

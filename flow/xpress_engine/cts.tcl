@@ -138,9 +138,9 @@ foreach corner {ss ff} {
         [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
 
-# Buffer each input that reaches logic straight from its port, since sign-off asks for
-# a cell at every switching port. The buffers are kept out of the repairs, which would
-# otherwise take them out again.
+# Buffer each input that reaches logic or a register straight from its port, since
+# sign-off asks for a buffer at every switching port. The buffers are kept out of the
+# repairs, which would otherwise take them out again.
 flow_step "buffering input ports"
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -148,7 +148,7 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
     set bare 0
     foreach iterm [$net getITerms] {
-        if {![regexp {^(BUF|HB|S?DFF|SDF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
     }
     if {!$bare} continue
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer
