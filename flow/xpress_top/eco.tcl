@@ -140,21 +140,53 @@ proc count_violations {report} {
 detailed_route -output_drc $dir/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
 set violations [count_violations $dir/eco_drc.rpt]
 
-# Route the nets of any short left again from scratch. Cells that the ECO places at the
-# east end of the spine mouth can leave a short there that further passes keep.
-foreach round {1 2} {
+# Route the nets of any short left again from scratch. Cells that the ECO places close
+# together at the spine's edge can leave shorts on M2 that further passes keep, so the
+# cells next to each short are padded and placed again first, then every net of a cell
+# that moved is routed anew.
+foreach round {1 2 3} {
     if {$violations == 0} break
     set handle [open $dir/eco_drc.rpt]
-    set nets [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+    set report [read $handle]
     close $handle
-    puts "router violations after call $round: $violations, routing [llength $nets] nets again"
+    set nets [lsort -unique [regexp -all -inline {net:\S+} $report]]
+    set near {}
+    foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+        set box [list [expr {round(($x1 - 1.5) * $dbu)}] [expr {round(($y1 - 1.5) * $dbu)}] \
+            [expr {round(($x2 + 1.5) * $dbu)}] [expr {round(($y2 + 1.5) * $dbu)}]]
+        foreach inst [$block getInsts] {
+            if {[$inst isFixed] || [$inst isBlock]} continue
+            set cell [$inst getBBox]
+            if {[$cell xMax] < [lindex $box 0] || [$cell xMin] > [lindex $box 2] ||
+                [$cell yMax] < [lindex $box 1] || [$cell yMin] > [lindex $box 3]} continue
+            dict set near [$inst getName] 1
+        }
+    }
+    puts "router violations after call $round: $violations on [llength $nets] nets, [dict size $near] cells beside them"
+    set placed {}
+    foreach inst [$block getInsts] { dict set placed [$inst getName] [$inst getLocation] }
     global_route -start_incremental
-    foreach name $nets {
-        set net [$block findNet [string range $name 4 end]]
+    set_placement_padding -instances [get_cells [dict keys $near]] -left 1 -right 1
+    detailed_placement
+    set_placement_padding -instances [get_cells [dict keys $near]] -left 0 -right 0
+    set again {}
+    foreach name $nets { dict set again [string range $name 4 end] 1 }
+    foreach inst [$block getInsts] {
+        if {[dict get $placed [$inst getName]] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set again [$net getName] 1
+        }
+    }
+    foreach name [dict keys $again] {
+        set net [$block findNet $name]
         if {$net eq "NULL"} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+    puts "nets routed again: [dict size $again]"
+    global_connect
     global_route -end_incremental -congestion_report_file $dir/eco_congestion_$round.rpt
     detailed_route -output_drc $dir/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
     set violations [count_violations $dir/eco_drc.rpt]
