@@ -56,8 +56,10 @@ def make_steps():
         Step("top-check-channels", "own", needs=["top-gds"], passed=r"^PASS: \d+ channels", failed=r"^FAIL: "),
         Step("top-ir", "own", needs=["top-gds"], passed=r"^static drop within", failed=r"static drop over"),
         Step("flat-timing", "own", needs=["engine-gds", "top-gds"], passed=r"^FLAT TIMING PASS: mode", failed=r"^FLAT TIMING FAIL", count=2),
+        Step("engine-budgets", "own", after=["flat-timing"], needs=["engine-gds", "top-gds"], passed=r"^ENGINE BUDGETS PASS", failed=r"^ENGINE BUDGETS FAIL"),
         Step("views", "build", needs=["engine-gds", "engine-views", "top-gds"]),
         Step("views-readback", "own", needs=["views"], passed=r"^VIEWS READBACK PASS", failed=r"^VIEWS READBACK FAIL"),
+        Step("views-compare", "own", needs=["views"], passed=r"^VIEWS COMPARE PASS", failed=r"^VIEWS COMPARE FAIL"),
     ]
 
 
