@@ -19,6 +19,18 @@ SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 CELL_LISTS := flow/cells/approved_cells.txt flow/cells/dont_use.txt
 
 # Inputs of a stage are hashed into its stamp, which changes only with their content
+# Measure a level's port arcs in one mode and corner: design, layout, parasitics,
+# constraints, mode, corner, and macro views as LEF and Liberty pairs
+VIEW_TIMER ?= openroad -no_init -exit
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+define measure_arcs
+	@mkdir -p $(dir $@)
+	ARC_DESIGN=$(1) ARC_DEF=$(2) ARC_SPEF=$(3) ARC_SDC=$(4) ARC_MODE=$(5) ARC_CORNER=$$(echo $(6) | tr a-z A-Z) \
+	ARC_MACROS="$(7)" ARC_OUT=$@ ARC_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(VIEW_TIMER) flow/view_arcs.tcl > $(basename $@).log 2>&1 || { tail -n 3 $(basename $@).log; exit 1; }
+	@grep -h "^traced\|^wrote\|^clock ports" $(basename $@).log
+endef
+
 define stamp
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(1); echo "$(2)"; } > $@.new
@@ -259,6 +271,7 @@ FLAT_COUPLING ?= bound
 flat-timing: $(ENGINE_FINAL).odb $(TOP_FINAL).odb $(ENGINE_VIEWS)/xpress_engine_ss.lib $(ENGINE_VIEWS)/xpress_engine_ff.lib
 	BUILD=$(BUILD) THREADS=$(THREADS) FLAT_COUPLING=$(FLAT_COUPLING) PLATFORM_DIR=$(PLATFORM_DIR) \
 	PLACE_ROUTE="$(PLACE_ROUTE)" bash scripts/flat_timing.sh
+
 # Engine port budgets from the top's paths, with the engine's constraints held against
 # them. It reads the parasitics of flat-timing and needs no other target, so BUILD may
 # name a finished build.
@@ -269,3 +282,4 @@ engine-budgets:
 
 include flow/signoff.mk
 include flow/views.mk
+include flow/views_compare.mk

@@ -396,8 +396,8 @@ checks. The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
      - outline, signal pins, supply pins and obstructions
      - none
    * - Liberty
-     - timing model written from the constraints, with no driving cell on the
-       clock port
+     - one view for each mode (``func``, ``shift``), with every port arc
+       measured on the extracted layout in that mode's constraints
      - SS, TT, FF
    * - Verilog netlist
      - the final netlist, once with supply pins and once without
@@ -424,6 +424,21 @@ form read the top's hold 4.8 ps better (11.3 ps against 6.5 ps in the
 router's timer). Time hold at FF with the project's constraints where you
 can.
 
+Each output has two arcs from its clock, one with the latest and one with the
+earliest arrival, so that your timer takes the first for setup and the second
+for hold. An arc counts from the clock's edge at the block's clock pin, with
+the block's clock tree inside it, and its load axis is the load you put on the
+pin. The delays carry no derate, so derate the block like any cell; the setup
+and hold arcs of the inputs already carry the block's own 5% (10% on the
+SRAMs), so don't put a check derate on them. A functional view has no arc on
+``scan_en`` and the scan inputs, and a shift view none on the functional
+inputs. ``make views-compare`` holds every view against the block's own
+timing on its layout and fails beyond a tolerance of 3 ps (plus 0.25% on
+clock-to-output arcs); the tolerances are derived in *Physical design*,
+section "Timing views". The views of release 1.0 were written by the
+router's model writer and failed this check (its arcs are described in
+``tools/README.rst``).
+
 The approved cell list (``flow/cells/approved_cells.txt``) and its generator
 (``scripts/make_cell_list.py``) come with the views, and the instance reports
 by cell and Vt of both levels are in ``signoff/reports/``.
@@ -445,10 +460,7 @@ workload bench. They and the currents above are estimates.
 
 The top is timed against the engine's Liberty views, not the engine's
 netlist, and the top's timing and its own views rest on them. The engine's
-views carry a second clock-to-output arc on every output, which for
-``out_keep`` lies about 490 ps above any path of the engine, so the top's
-setup slack at sign-off (+2.1 ps) is pessimistic on those paths. The project's
-own flat timing of the top with every engine (``make flat-timing``) links the
-real netlists and passed in both modes in the release run: setup +4.8 ps at SS
-and hold +10.3 ps at FF, port paths included, with the port budgets counted as
-in sign-off.
+views are measured on the engine's layout and pass ``make views-compare``.
+The project's own flat timing of the top with every engine (``make
+flat-timing``) links the real netlists and times both modes, port paths
+included, with the port budgets counted as in sign-off.

@@ -258,6 +258,91 @@ register for each clock; the flat session takes it as the reference pin, and
 fails when the register's clock arrives more than 5 ps away from the top's own
 figure. The paths between registers are reported apart as well.
 
+Timing views
+~~~~~~~~~~~~
+
+The top is placed, routed and signed off against a Liberty view of the engine
+at each corner, and each level hands off one view for each mode and corner.
+The router writes a model of each level, but its arcs miss the level's own
+timing (tools/README.rst, runs r14). The views keep that model's pins, pin
+capacitances, limits and pulse-width check, and every arc is measured in
+OpenROAD's timer, the one that sign-off uses, on the level's extracted layout
+(``flow/view_arcs.tcl``, ``flow/view_liberty.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Measured as
+     - Table axes
+   * - clock to output
+     - arrival at the port from the clock's edge at the clock pin, late and
+       early, each as an arc of its own; no derate, since the parent derates
+       the view's delays
+     - clock transition 5 to 320 ps, load 1 to 96 fF on the port
+   * - output transition
+     - transition at the port, late and early
+     - the same
+   * - setup, hold
+     - the check against the clock's edge at the clock pin, with the level's
+       own derates, since the parent does not derate a view's checks
+     - clock and data transition, 5 to 320 ps
+   * - clock tree path
+     - earliest and latest arrival at the level's registers, SRAM clock pins
+       included
+     - clock transition
+
+Each measurement holds every other port at the constraints' load, takes every
+port delay as 0 ps against its own clock's edge at the port, and leaves out
+clock uncertainty and driving cells, which the parent brings. An output's
+``max_capacitance`` is 96 fF at most: beyond it the port's transition passes
+its 320 ps limit, and the drivers leave their own tables, where the timer's
+delay bends (7 ps off a straight line between 140 and 162 fF on the engine). The timer
+times a load set after the parasitics with the wires reduced for the load
+before, so the parasitics are read again after each load. The writer stops
+when an output's net reaches any other pin, because that port's arc would
+then depend on another port's load; the engine's clock-tree stage gives each
+such output a buffer of its own. The flow's engine views leave ``scan_en``
+switching, as the top's flow and sign-off need one view for both modes. The
+hand-off views are written per mode from that mode's constraints, so a
+functional view has no arc on ``scan_in`` or ``scan_en`` and a shift view
+none on the functional inputs. The top's clock-tree stage balances the engine
+columns against the engines' mean register arrival at a 20 ps edge, which the
+arcs file of each corner gives beside the view.
+
+``make views-compare`` holds every view against its level's own timing, at
+the table indexes and between them, port by port, with the same conventions.
+A point passes when the view and the timer differ by less than the tolerance
+of its arc kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc kind
+     - Tolerance
+   * - clock to output, combinational
+     - 3 ps + 0.25% of the arrival
+   * - setup, hold
+     - 3 ps
+   * - clock tree path
+     - 2 ps
+   * - output transition
+     - 7 ps + 2% of the transition
+
+A correct view still differs from the timer between its indexes, because each
+table is interpolated. Filling tables of the 1.0 views' index spacing from the
+timer's curves and reading them between the indexes gave at most 3.1 ps for
+clock to output (99% of the points under 1.2 ps), 0.9 ps for setup, 2.2 ps
+for hold, 0.4 ps for the clock tree and 5.1 ps for transitions. The timer
+repeats its readings exactly between sessions of one and four threads. The
+fixed parts therefore cover the interpolation and stay inside the top's
+margins: 3 ps is under 40% of the +8 ps hold aim, and the 0.25% share lets the
+clock-to-output limit follow the arrival, 4 ps at 400 ps, about a quarter of
+the +20 ps setup aim. A transition matters through the delay of the cell that
+it drives, which in the kit's SS tables of BUFx2, BUFx4, BUFx12f and INVx2
+moves by at most 0.39 ps for each ps of transition below 40 ps, so 7 ps + 2%
+keeps that change near 3 ps. The pulse-width checks are not compared.
+
 
 Clocking
 --------
@@ -273,8 +358,8 @@ Engine partition budgets
 ------------------------
 
 Each engine port is timed against the mean clock arrival at the engine's
-registers. The top's side of a port, from its slice registers over the spine
-to the pin or back, takes 40% of the period:
+registers. The plan gave the top's side of every port, from its slice
+registers over the spine to the pin or back, 40% of the period:
 
 .. code-block:: text
 
@@ -283,8 +368,8 @@ to the pin or back, takes 40% of the period:
                                       out links)
    engine side 909 - 27 - 364 = 518 ps, less the capturing register's setup
 
-This holds for ``in_``, ``out_``, ``cfg_``, ``stat_``, ``rst_n`` and the scan
-ports alike. Every input is driven by a BUFx4 (drive 4, within the limit of
+Release 1.0 held every port to this share, with minimums of 0 ps. Release
+1.1 takes measured budgets instead (next section). Every input is driven by a BUFx4 (drive 4, within the limit of
 8), the clock too, and every output carries 6 fF (about 30 um of M6 at
 0.18 fF/um and one input pin) with a slew of at most 80 ps. In shift mode the
 scan ports, and the functional ports that still toggle, take 40% of the
@@ -840,8 +925,9 @@ Times are in ps and capacitances in fF, the units of the kit's Liberty.
        clock latency ignored, no hold check
      - bounded to 10,000, no hold check
    * - engine ports
-     - 364 each way
-     - 4,000
+     - per signal, from the top's paths: maximums 345 to 650, minimums -45 to
+       70 (section "Engine port budgets")
+     - 4,000, scan ports 4,475 to 5,400; minimums as in ``func``
    * - scan chains (top)
      - 0 to 34 against ``clk``, 35 against ``ctl_clk``
      - the same, at 4,000

@@ -29,8 +29,8 @@ ALLOWED = (
 
 def view_names(design):
     names = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.pg.v"]
-    names += [f"{design}.{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-    names += [f"{design}.{mode}.{corner}.sdc" for mode in MODES for corner in CORNERS]
+    names += [f"{design}.{corner}.spef" for corner in CORNERS]
+    names += [f"{design}.{mode}.{corner}.{kind}" for mode in MODES for corner in CORNERS for kind in ("lib", "sdc")]
     return names
 
 

@@ -50,9 +50,9 @@ foreach vt {RVT LVT SLVT} {
 if {$design eq "xpress_engine"} {
     foreach master $sram_masters { readback_read read_liberty $platform/lib/NLDM/$master.lib }
 } else {
-    readback_read read_liberty $engine_dir/xpress_engine.$corner.lib
+    readback_read read_liberty $engine_dir/xpress_engine.$mode.$corner.lib
 }
-readback_read read_liberty $dir/$design.$corner.lib
+readback_read read_liberty $dir/$design.$mode.$corner.lib
 
 # Link the netlist, then read the parasitics and the constraints
 set netlist [expr {$netlist_kind eq "pg" ? "$dir/$design.pg.v" : "$dir/$design.v"}]
@@ -107,9 +107,9 @@ if {[llength $lef_signals] != [llength $signal_ports]} {
 }
 if {[lsort $lef_supplies] ne {VDD:POWER VSS:GROUND}} { readback_fail "supply pins of the abstract: $lef_supplies" }
 
-set model [get_lib_cells -quiet ${design}_$corner/$design]
-if {![llength $model]} { readback_fail "$dir/$design.$corner.lib holds no cell ${design}_$corner/$design" }
-set model_pins [lmap pin [get_lib_pins ${design}_$corner/$design/*] { get_name $pin }]
+set model [get_lib_cells -quiet ${design}_${mode}_$corner/$design]
+if {![llength $model]} { readback_fail "$dir/$design.$mode.$corner.lib holds no cell ${design}_${mode}_$corner/$design" }
+set model_pins [lmap pin [get_lib_pins ${design}_${mode}_$corner/$design/*] { get_name $pin }]
 set missing {}
 foreach port $signal_ports { if {$port ni $model_pins} { lappend missing $port } }
 if {[llength $missing]} { readback_fail "[llength $missing] ports lack a pin in the model: [lrange $missing 0 4]" }

@@ -21,22 +21,21 @@ estimate_parasitics -placement
 set clock_buffer BUFx12f_ASAP7_75t_L
 set buffer_master [$db findMaster $clock_buffer]
 
-# Read the engines' clock insertion from their views: the middle of the shortest and
-# longest internal clock path, at a 20 ps edge on the pin
+# Read the engines' clock insertion from the arcs measured for their views: the mean
+# arrival at their registers, at a 20 ps edge on the pin
 proc engine_insertion {corner} {
-    set handle [open $::engine_views/xpress_engine_$corner.lib]
+    set handle [open $::engine_views/xpress_engine_$corner.arcs.json]
     set text [read $handle]
     close $handle
-    if {![regexp {pin\("clk"\) \{(.*?)\n    \}} $text -> pin_text]} { error "the $corner view has no clk pin" }
-    set delays {}
-    foreach kind {min max} {
-        set at [string first "timing_type : ${kind}_clock_tree_path;" $pin_text]
-        if {$at < 0 || ![regexp {cell_rise\(\w+\) \{\s*values\("([^"]+)"} [string range $pin_text $at end] -> values]} {
-            error "the $corner view has no ${kind}_clock_tree_path on clk"
+    foreach key {clock_slews mean} {
+        if {![regexp "\"$key\"\\s*:\\s*\\\[(\[^\\\]\]*)\\\]" $text -> values]} {
+            error "the $corner arcs of the engine have no $key"
         }
-        lappend delays [lindex [split $values ,] 3]
+        set $key [split [string map {" " "" "\n" ""} $values] ,]
     }
-    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+    set index [lsearch -exact -real $clock_slews 20]
+    if {$index < 0} { error "the $corner arcs of the engine have no 20 ps clock edge" }
+    return [lindex $mean $index]
 }
 foreach corner {ss ff} {
     set insertion($corner) [engine_insertion $corner]
@@ -240,12 +239,11 @@ dict for {branch root} $branch_buffers {
 }
 puts [format "latest branch at ss: %.1f ps" $target]
 
-# Clock the west logic 15 ps after the rest. The engines' views give their outputs up
-# to 867 ps after the clock pin, and the merge takes them from engines 1 and 5 with
-# under 5 ps to spare (runs r11), while the paths from the west logic into the engines
-# have over 30 ps. The ports count from the mean of the west registers, which moves
-# with them.
-set branch_lead {west 15.0}
+# Give a branch a lead over the latest one, in ps, where its paths call for it. The
+# west logic took 15 ps while the engines' views put their outputs up to 867 ps after
+# the clock pin (runs r11); the measured views put them near 450 ps, and the west
+# logic launches the page link, so it now takes none.
+set branch_lead {}
 set padding 0
 dict for {branch root} $branch_buffers {
     set count 0

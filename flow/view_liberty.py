@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+"""Timing view of a level, from the router's view and the measured port arcs"""
+
+import argparse
+import json
+import re
+import sys
+
+KEPT_TYPES = {"min_pulse_width"}
+
+
+def block_end(text, start):
+    """Index just past the brace group that opens at or after start."""
+    depth = 0
+    index = text.index("{", start)
+    while index < len(text):
+        char = text[index]
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+        index += 1
+    raise ValueError(f"unbalanced braces from offset {start}")
+
+
+def numbers(values):
+    return ",".join(f"{value:.3f}" for value in values)
+
+
+def table(name, template, rows, indent):
+    pad = " " * indent
+    if rows and isinstance(rows[0], list):
+        body = (",\\\n" + pad + "  ").join(f'"{numbers(row)}"' for row in rows)
+    else:
+        body = f'"{numbers(rows)}"'
+    return f"{pad}{name}({template}) {{\n{pad}  values({body});\n{pad}}}\n"
+
+
+def complete(rows, label):
+    """A table of numbers, None where an edge has no check at all, or an error."""
+    flat = [value for row in rows for value in (row if isinstance(row, list) else [row])]
+    if all(value is None for value in flat):
+        return None
+    if any(value is None for value in flat):
+        raise ValueError(f"{label}: some grid points have no check")
+    return rows
+
+
+def output_groups(clock, arcs, label):
+    groups = []
+    for kind, note in (("max", "late"), ("min", "early")):
+        parts = []
+        for edge in ("rise", "fall"):
+            delays = complete(arcs[f"{kind}_{edge}"], f"{label} {kind} {edge}")
+            slews = complete(arcs[f"slew_{kind}_{edge}"], f"{label} {kind} {edge} transition")
+            if delays is None:
+                continue
+            parts.append(table(f"cell_{edge}", "view_clock_load", delays, 8))
+            parts.append(table(f"{edge}_transition", "view_clock_load", slews, 8))
+        if parts:
+            groups.append(
+                f"      /* {note} arrival */\n      timing() {{\n        related_pin : \"{clock}\";\n"
+                f"        timing_type : rising_edge;\n" + "".join(parts) + "      }\n")
+    return groups
+
+
+def input_groups(clock, arcs, label):
+    groups = []
+    for check in ("setup", "hold"):
+        parts = []
+        for edge in ("rise", "fall"):
+            values = complete(arcs[f"{check}_{edge}"], f"{label} {check} {edge}")
+            if values is not None:
+                parts.append(table(f"{edge}_constraint", "view_clock_data", values, 8))
+        if parts:
+            groups.append(
+                f"      timing() {{\n        related_pin : \"{clock}\";\n        timing_type : {check}_rising;\n"
+                + "".join(parts) + "      }\n")
+    return groups
+
+
+def clock_groups(tree):
+    groups = []
+    for kind in ("min", "max"):
+        parts = [table(f"cell_{edge}", "view_clock", tree[f"{kind}_{edge}"], 8) for edge in ("rise", "fall")]
+        groups.append(
+            f"      timing() {{\n        timing_sense : positive_unate;\n        timing_type : {kind}_clock_tree_path;\n"
+            + "".join(parts) + "      }\n")
+    return groups
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--skeleton", required=True, help="the router's view of the same level and corner")
+    parser.add_argument("--arcs", required=True, help="port arcs from flow/view_arcs.tcl")
+    parser.add_argument("--library", required=True, help="name of the written library")
+    parser.add_argument("--header", required=True, help="comment line at the top")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.skeleton) as handle:
+        text = handle.read()
+    with open(args.arcs) as handle:
+        arcs = json.load(handle)
+
+    # Drop the model's own header comments, which speak of its arcs, then rename the
+    # library and add the templates of the measured grids
+    library = text.find("library")
+    text = re.sub(r"/\*[^*]*\*/\s*\n", "", text[:library]) + text[library:]
+    text = re.sub(r"\n\s*/\* Early times stand in the groups with an sdf_cond\. \*/", "", text, count=1)
+    text, renamed = re.subn(r"library\s*\(\s*[^)]*\)", f"library ({args.library})", text, count=1)
+    first_template = text.find("lu_table_template(")
+    if not renamed or first_template < 0:
+        sys.exit(f"view: {args.skeleton} has no library group or no table templates")
+    templates = (
+        "  lu_table_template(view_clock_load) {\n    variable_1 : input_net_transition;\n"
+        "    variable_2 : total_output_net_capacitance;\n"
+        f"    index_1(\"{numbers(arcs['clock_slews'])}\");\n    index_2(\"{numbers(arcs['loads'])}\");\n  }}\n"
+        "  lu_table_template(view_clock_data) {\n    variable_1 : related_pin_transition;\n"
+        "    variable_2 : constrained_pin_transition;\n"
+        f"    index_1(\"{numbers(arcs['clock_slews'])}\");\n    index_2(\"{numbers(arcs['data_slews'])}\");\n  }}\n"
+        "  lu_table_template(view_clock) {\n    variable_1 : input_net_transition;\n"
+        f"    index_1(\"{numbers(arcs['clock_slews'])}\");\n  }}\n")
+    text = text[:first_template] + templates + "  " + text[first_template:]
+
+    # Replace every pin's arcs with the measured ones
+    clock_of_port = {clock["port"]: name for name, clock in arcs["clocks"].items()}
+    seen = set()
+    counts = {"outputs": 0, "inputs": 0, "clocks": 0, "dropped": 0}
+    pieces = []
+    position = 0
+    for match in re.finditer(r'\n    pin\("([^"]+)"\)\s*\{', text):
+        if match.start() < position:
+            continue
+        name = match.group(1)
+        end = block_end(text, match.end() - 1)
+        pin = text[match.start():end]
+        kept = []
+        cursor = 0
+        body_end = pin.rindex("}")
+        for timing in re.finditer(r"\n\s*timing\(\)\s*\{", pin):
+            if timing.start() < cursor:
+                continue
+            close = block_end(pin, timing.end() - 1)
+            group = pin[timing.start():close]
+            kind = re.search(r"timing_type\s*:\s*(\w+)", group)
+            kept.append(pin[cursor:timing.start()])
+            if kind and kind.group(1) in KEPT_TYPES:
+                kept.append(group)
+            else:
+                counts["dropped"] += 1
+            cursor = close
+        kept.append(pin[cursor:body_end].rstrip() + "\n")
+        label = f"{args.arcs}: {name}"
+        if name in arcs["outputs"]:
+            limit = max(arcs["loads"])
+            kept = [re.sub(r"max_capacitance\s*:\s*([0-9.]+)\s*;",
+                           lambda found: f"max_capacitance : {min(float(found.group(1)), limit):.3f};", part)
+                    for part in kept]
+            for arc in arcs["outputs"][name]:
+                kept += output_groups(arcs["clocks"][arc["clock"]]["port"], arc, label)
+            counts["outputs"] += 1
+        elif name in arcs["inputs"]:
+            for arc in arcs["inputs"][name]:
+                kept += input_groups(arcs["clocks"][arc["clock"]]["port"], arc, label)
+            counts["inputs"] += 1
+        elif name in clock_of_port and "min_rise" in arcs["clocks"][clock_of_port[name]]:
+            kept += clock_groups(arcs["clocks"][clock_of_port[name]])
+            counts["clocks"] += 1
+        seen.add(name)
+        pieces.append(text[position:match.start()])
+        pieces.append("".join(kept) + "    }")
+        position = end
+    pieces.append(text[position:])
+
+    missing = (set(arcs["outputs"]) | set(arcs["inputs"]) | set(clock_of_port)) - seen
+    if missing:
+        sys.exit(f"view: ports measured but not in {args.skeleton}: {sorted(missing)[:10]}")
+    with open(args.out, "w") as handle:
+        handle.write(f"/* {args.header} */\n")
+        handle.write(f"/* Port arcs measured on {arcs['layout']} with {arcs['constraints']}, mode {arcs['mode']}, "
+                     f"corner {arcs['corner']}: delays without derate, setup and hold with the level's derates, no "
+                     "clock uncertainty, each port delay counted from its clock's edge at the port. Two arcs stand "
+                     "for each output, its late and its early arrival. */\n")
+        handle.write("".join(pieces))
+    print(f"wrote {args.out}: {counts['outputs']} outputs, {counts['inputs']} inputs and {counts['clocks']} clocks "
+          f"with measured arcs; {len(arcs['untimed'])} ports untimed in this mode; "
+          f"{counts['dropped']} arcs of {args.skeleton} replaced")
+
+
+if __name__ == "__main__":
+    main()
