@@ -35,11 +35,12 @@ foreach inst [$block getInsts] {
 flow_step "repairing on extracted wires"
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
+
 repair_timing -setup -setup_margin 10
 
-# Lend clock time to the west registers that take late engine links. An engine's view
-# gives its outputs up to 867 ps after its clock pin, which no repair at the top can
-# shorten, and sign-off read these paths 17 ps worse than the flow (runs r11). Each
+# Lend clock time to the west registers that take late engine links, whose outputs no
+# repair at the top can make earlier; sign-off read these paths 17 ps worse than the
+# flow (runs r11). Each
 # such register gets delay cells on its clock pin until the flow reads 25 ps of slack;
 # the hold repair below pays for the later capture.
 flow_step "lending clock time to late engine links"
@@ -191,6 +192,52 @@ foreach round {1 2 3} {
     detailed_route -output_drc $dir/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
     set violations [count_violations $dir/eco_drc.rpt]
 }
+# Give a stronger buffer to every buffer or delay cell that drives a pin past its slew
+# limit on the extracted wires, and route what that moves. The repair reads such a net
+# on estimated wires once it changes a cell on it: in the release run of 1.1 an HB1xp67
+# drove 35 um to 343 ps, which the repair left alone.
+flow_step "resizing the drivers of slew violations"
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+with_output_to_variable violators { report_check_types -max_slew -violators }
+set stronger [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set resize {}
+foreach {- pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} continue
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(HB|BUF)} $master] || $master eq [$stronger getName]} continue
+    dict set resize [$driver getName] "$master, for $pin"
+}
+if {[dict size $resize]} {
+    set placed {}
+    foreach inst [$block getInsts] { dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]] }
+    global_route -start_incremental
+    dict for {name reason} $resize {
+        puts "  $name: $reason, to [$stronger getName]"
+        [$block findInst $name] swapMaster $stronger
+    }
+    detailed_placement
+    set again {}
+    foreach inst [$block getInsts] {
+        if {[dict get $placed [$inst getName]] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set again [$net getName] $net
+        }
+    }
+    foreach net [dict values $again] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "nets routed again: [dict size $again]"
+    global_connect
+    global_route -end_incremental -congestion_report_file $dir/eco_congestion_resize.rpt
+    detailed_route -output_drc $dir/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1200 -verbose 1
+    set violations [count_violations $dir/eco_drc.rpt]
+}
+puts "drivers of slew violations resized: [dict size $resize]"
 puts "router violations: $violations (report $dir/eco_drc.rpt)"
 
 flow_save eco
@@ -203,3 +250,6 @@ report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded > $dir/eco_setup_ss.txt
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded > $dir/eco_hold_ff.txt
 if {$violations > 0} { puts "NOT CLEAN: the ECO left $violations router violations" }
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+set over [regexp -all -line {\(VIOLATED\)} $limits]
+if {$over > 0} { puts "NOT CLEAN: the ECO left $over pins over their slew or capacitance limit" }
