@@ -172,8 +172,8 @@ the clock edge as it arrives, on average, at the top's registers, not from the
 clock pin. The hand-off SDC gives that mean arrival as a number for each
 corner, and your clock tree must deliver the edge to your own registers at the
 same time. Top sign-off kept every port register's clock within 5% of the
-period of that mean; the worst, ``m_axis_tdata[247]``, stood 19.9 ps from it
-at SS (release run of commit ``dd090ea``). Every minimum delay
+period of that mean; the worst, ``m_axis_tdata[13]``, stood 12.3 ps from it
+at SS (release run of commit ``827f408``). Every minimum delay
 is 0 ps.
 
 .. list-table::
@@ -280,8 +280,8 @@ Current
 ~~~~~~~
 
 The mean current of each rail is the top's recorded power divided by the
-typical supply. The power is 546.1 mW at TT with the activity of the top
-bench's sustained workload (release run of commit ``dd090ea``), and the
+typical supply. The power is 545.7 mW at TT with the activity of the top
+bench's sustained workload (release run of commit ``827f408``), and the
 kit's TT Liberty gives a nominal supply of 0.7 V.
 
 .. list-table::
@@ -320,12 +320,12 @@ top.
      - 1%
      - 7 mV
      - 0.64% and 0.56%
-     - engine sign-off, release run of commit ``dd090ea``
+     - engine sign-off, release run of commit ``827f408``
    * - top
      - 2%
      - 14 mV
      - 1.59% and 1.44%
-     - ``make top-ir``, release run of commit ``dd090ea``
+     - ``make top-ir``, release run of commit ``827f408``
 
 The top's drop item in sign-off is open, and its row in ``signoff/pending``
 gives a reason that starts with "tool:". Sign-off's solver draws each
@@ -413,7 +413,10 @@ checks. The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
        mean clock arrival resolved to numbers
      - SS, TT, FF
    * - manifest
-     - file, size, sha256 and commit of every view
+     - file, size, sha256 and commit of every view; the manifests of the
+       release run of commit ``827f408`` are in ``signoff/reports/``
+       (``views_*.manifest``), whose commit carries ``-dirty`` because
+       sign-off's ``--record`` rewrites ``runs/signoff.csv`` during the run
      - none
 
 The resolved SDC counts each budget from the mean of the registers' early and
@@ -453,8 +456,8 @@ their pins.
 Every timing figure through an SRAM is therefore an estimate, and DRC and LVS
 do not see inside the macros.
 
-The engine's power (67.6 mW, engine sign-off in the release run of commit
-``dd090ea``) and the
+The engine's power (67.5 mW, engine sign-off in the release run of commit
+``827f408``) and the
 top's rest on the same typical SRAM views and on the activity of the
 workload bench. They and the currents above are estimates.
 

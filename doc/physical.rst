@@ -850,10 +850,15 @@ could take.
      - fails, 17 signals looser than the flat paths
      - ``in_data`` maximum 259.8 ps looser, ``in_ready`` minimum 19.2 ps
        looser
-   * - these budgets
+   * - these budgets, on the 1.0 top
      - passes
-     - ``in_valid`` maximum 6.2 ps, ``out_keep`` minimum 18.9 ps and
-       ``in_last`` maximum 19.4 ps stricter than the flat paths
+     - ``in_valid`` maximum 6.2 ps (with 364 ps, before it took 400 ps),
+       ``out_keep`` minimum 18.9 ps and ``in_last`` maximum 19.4 ps stricter
+       than the flat paths
+   * - these budgets, on the top re-closed on them (release 1.1)
+     - fails, 3 signals looser than the flat paths
+     - ``in_last`` maximum 89.6 ps (the top's path 510.3 ps), ``stat_raw``
+       maximum 39.2 ps and ``in_ready`` maximum 11.0 ps looser
 
 The minima let the engine drop the hold buffers that the 0 ps minimum put on
 its input paths. On the release layout the flat hold slack of each input port,
@@ -865,6 +870,25 @@ is about 15.5 ps on ``in_data``, 20.5 ps on ``in_last``, 20.8 ps on
 under the repair's 10 ps margin. Since the engine's own hold check is at least
 as strict as the flat one on every port, a hold repair of the engine carries
 over to the flat design.
+
+The top re-closed on these budgets and on measured views found the engines'
+inputs much less critical than the router's views had shown them, and its
+repair let three paths grow past their maximums: ``in_last`` from the
+dispatch into engine 5 by 137 ps. Flat timing of the real netlists still
+passes in both modes (setup +37.3 ps at SS and hold +10.4 ps at FF in the
+release run of 1.1), since the engine's own side of those ports is short, but
+the engine's constraints no longer bound the top there. The check is listed
+as open in ``signoff/pending``; deriving the budgets again from the new top
+changes the engine's constraints, and so the engine and then the top once
+more.
+
+On the release layout of 1.1 the engine carries 143 hold cells on the
+shortest paths of 120 inputs, 1,879 ps in all, against 310 cells on 136
+inputs and 4,087 ps on the 1.0 engine (a timing session at FF on each layout
+with its own constraints). The cells left come from the engine's hold repair
+margin of 12 ps: on ``in_data[0]`` the router's timer read 36 ps of slack with
+its two cells, 12 ps less than OpenROAD's timer, and so about 11 ps without
+them.
 
 The engine of release 1.0 was built against the planned share. Against the
 new maxima its own setup fails on two ports. ``in_data`` falls to -46.9 ps at

@@ -179,3 +179,43 @@ in the file named in the first column.
      - 0
      - 0 (router, deck, LVS)
      - 198,150 die, 546.1 mW
+   * - :doc:`r14_measured_views_release` (engine, budgets)
+     - 5980b0f
+     - engine
+     - sign-off slack and electrical checks on the derived budgets
+     - +32.9
+     - 0
+     - +10.6
+     - 0
+     - 0 (router)
+     - 19,148 die
+   * - :doc:`r14_measured_views_release` (release run, cf08c68)
+     - cf08c68
+     - top
+     - make signoff from a clean checkout, SIGNOFF FAIL (slew on 2 pins), drop open
+     - +47.3
+     - 0
+     - +9.0
+     - 0
+     - 0 (router, deck, LVS)
+     - 198,150 die, 545.7 mW
+   * - :doc:`r14_measured_views_release` (release, engine)
+     - 827f408
+     - engine
+     - make signoff from a clean checkout, SIGNOFF PASS; PASS with --release
+     - +32.9
+     - 0
+     - +10.6
+     - 0
+     - 0 (router, deck, LVS)
+     - 19,148 die, 67.5 mW
+   * - :doc:`r14_measured_views_release` (release, top)
+     - 827f408
+     - top
+     - make signoff from a clean checkout, SIGNOFF OPEN (drop, "tool:")
+     - +47.3
+     - 0
+     - +9.0
+     - 0
+     - 0 (router, deck, LVS)
+     - 198,150 die, 545.7 mW

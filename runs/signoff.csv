@@ -1,29 +1,29 @@
 name,figure,value
 xpress_engine,bench_build_cycles,1605
 xpress_engine,bench_page_cycles,8060
-xpress_engine,cell_area_um2,4214.13
+xpress_engine,cell_area_um2,4213.72
 xpress_engine,core_area_um2,14407.6
 xpress_engine,die_area_um2,19147.6
 xpress_engine,excepted_endpoints,0
 xpress_engine,exceptions,2
-xpress_engine,hold_slack_ns,0.010652
+xpress_engine,hold_slack_ns,0.010609
 xpress_engine,period_ns,0.909
-xpress_engine,power_mw,67.5891
-xpress_engine,setup_slack_ns,0.096915
-xpress_engine,synth_cells,26603
+xpress_engine,power_mw,67.5474
+xpress_engine,setup_slack_ns,0.032916
+xpress_engine,synth_cells,26615
 xpress_engine,timed_endpoints,26922
-xpress_engine,wire_length_um,207562
+xpress_engine,wire_length_um,208946
 xpress_top,bench_bytes_per_kcycle,4083
-xpress_top,cell_area_um2,1606.47
+xpress_top,cell_area_um2,1550.64
 xpress_top,core_area_um2,196086
 xpress_top,die_area_um2,198154
 xpress_top,excepted_endpoints,80
 xpress_top,exceptions,12
-xpress_top,hold_slack_ns,0.01113
+xpress_top,hold_slack_ns,0.009044
 xpress_top,max_delays_ns,12.727
 xpress_top,period_ns,0.909
-xpress_top,power_mw,546.133
-xpress_top,setup_slack_ns,0.002131
+xpress_top,power_mw,545.686
+xpress_top,setup_slack_ns,0.047335
 xpress_top,synth_cells,6056
 xpress_top,timed_endpoints,9092
-xpress_top,wire_length_um,553300
+xpress_top,wire_length_um,550393

@@ -1,0 +1,39 @@
+Releases
+========
+
+A release is a commit of the repository from which ``make signoff``, run in a
+clean checkout with an empty build folder, gives the figures of the README.
+Each later commit that records such a run changes records and documents only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run record
+     - Closed
+     - Left open
+   * - 1.0
+     - ``dd090ea``
+     - :doc:`r13_top_margins_release`
+     - the engine (SIGNOFF PASS, also under ``--release``); every check of the
+       top but its drop; flat timing of both modes; scan, four-state reset,
+       instance, floorplan, channel and drop checks of the project's own;
+       views written and read back
+     - the top's drop row ("tool:"); top setup +2.1 ps against the +20 ps aim,
+       bound by the engine view's second clock-to-output arc; views whose arcs
+       miss the levels' own timing; engine port budgets of 364 ps and 0 ps
+       that nothing derived
+   * - 1.1
+     - ``827f408``
+     - :doc:`r14_measured_views_release`
+     - timing views of both levels with every arc measured on the layout,
+       held against each level's own timing (``make views-compare``, every
+       view passes); engine port budgets derived from the top's paths; the
+       top re-closed on both, with setup +47.3 ps and hold
+       +9.0 ps at sign-off and flat setup +37.3 ps and hold
+       +10.4 ps; the engine signed off again (SIGNOFF PASS, also under
+       ``--release``)
+     - the top's drop row ("tool:"); the engine's budget check on three
+       maximums that the re-closed top exceeds (``engine-budgets`` in
+       ``signoff/pending``)
