@@ -62,7 +62,9 @@ ENGINE := $(BUILD)/xpress_engine
 ENGINE_CANDIDATES ?= 2
 ENGINE_RTL := $(shell cat rtl/files.f 2>/dev/null)
 ENGINE_SDC := constraints/xpress_engine.func.sdc
-ENGINE_FLOW := flow/lib.tcl flow/xpress_engine/setup.tcl $(ENGINE_SDC) $(CELL_LISTS)
+# The port budgets that both engine constraint files read (make engine-budgets-derive)
+ENGINE_BUDGETS := constraints/xpress_engine.budgets.tcl
+ENGINE_FLOW := flow/lib.tcl flow/xpress_engine/setup.tcl $(ENGINE_SDC) $(ENGINE_BUDGETS) $(CELL_LISTS)
 
 engine: engine-place engine-picture engine-check-cells engine-check-floorplan
 
@@ -70,7 +72,7 @@ engine: engine-place engine-picture engine-check-cells engine-check-floorplan
 engine-synth: $(ENGINE)/synth/xpress_engine.v
 
 $(ENGINE)/synth.stamp: FORCE
-	$(call stamp,rtl/files.f $(ENGINE_RTL) tools/synth.tcl $(ENGINE_SDC) $(CELL_LISTS),CANDIDATES=$(ENGINE_CANDIDATES))
+	$(call stamp,rtl/files.f $(ENGINE_RTL) tools/synth.tcl $(ENGINE_SDC) $(ENGINE_BUDGETS) $(CELL_LISTS),CANDIDATES=$(ENGINE_CANDIDATES))
 
 $(ENGINE)/synth/xpress_engine.v: $(ENGINE)/synth.stamp
 	SYNTH_TOP=xpress_engine SYNTH_OUT=$(ENGINE)/synth SYNTH_FILES=rtl/files.f SYNTH_SDC=$(ENGINE_SDC) \
@@ -272,13 +274,21 @@ flat-timing: $(ENGINE_FINAL).odb $(TOP_FINAL).odb $(ENGINE_VIEWS)/xpress_engine_
 	BUILD=$(BUILD) THREADS=$(THREADS) FLAT_COUPLING=$(FLAT_COUPLING) PLATFORM_DIR=$(PLATFORM_DIR) \
 	PLACE_ROUTE="$(PLACE_ROUTE)" bash scripts/flat_timing.sh
 
-# Engine port budgets from the top's paths, with the engine's constraints held against
-# them. It reads the parasitics of flat-timing and needs no other target, so BUILD may
-# name a finished build.
-.PHONY: engine-budgets
+# The top's paths at every engine port, held against the engine's committed budgets. It
+# reads the parasitics of flat-timing and needs no other target, so BUILD may name a
+# finished build.
+.PHONY: engine-budgets engine-budgets-derive
 engine-budgets:
 	BUILD=$(BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_ROUTE="$(PLACE_ROUTE)" \
 	bash scripts/engine_budgets.sh
+
+# Derive the budgets again from the top's paths, by hand after a change of the top, and
+# write $(ENGINE_BUDGETS) and signoff/xpress_engine.budgets.toml. BUDGET_SOURCE names the
+# layout in the written files. The engine is then built again on them, and the top on the
+# engine; make signoff only checks.
+engine-budgets-derive:
+	BUILD=$(BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_ROUTE="$(PLACE_ROUTE)" \
+	BUDGET_DERIVE=1 BUDGET_SOURCE="$(BUDGET_SOURCE)" bash scripts/engine_budgets.sh
 
 include flow/signoff.mk
 include flow/views.mk

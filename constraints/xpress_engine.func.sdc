@@ -31,75 +31,62 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 6 [all_outputs]
 set_max_transition 80 [all_outputs]
 
-# Partition budgets against the registers' mean clock arrival, derived from the top's
-# paths in the physical design document. A minimum serves its whole group, and a maximum
-# the signal whose top path it bounds.
+# Partition budgets against the registers' mean clock arrival. The values are derived
+# from the top's flat paths and written to constraints/xpress_engine.budgets.tcl by
+# make engine-budgets-derive (Physical design, "Engine port budgets"). A minimum serves
+# its whole group, and a maximum the signal whose top path it bounds.
 source /opt/signoff/sdc.tcl
+source constraints/xpress_engine.budgets.tcl
 set outside [at_mean_arrival clk]
-set top_share 364
 
 # Page link in
-# The east slice reaches engine 6 first, at 48.9 ps, less 25 ps.
-set_input_delay {*}$outside -min 20 [get_ports {in_data[*] in_last in_valid}]
-# The shared bus reaches engine 1 last, at 600.0 ps, plus 50 ps.
-set_input_delay {*}$outside -max 650 [get_ports {in_data[*]}]
-# The shared last flag reaches engine 5 last, at 373.5 ps, plus 50 ps.
-set_input_delay {*}$outside -max 425 [get_ports in_last]
-# The dispatch registers reach engine 4's valid last, at 347.3 ps, plus 50 ps.
-set_input_delay {*}$outside -max 400 [get_ports in_valid]
-# Engine 0's ready may change from 19.6 ps after the mean at the dispatch registers,
-# and 25 ps later here.
-set_output_delay {*}$outside -min -45 [get_ports in_ready]
-# The east slice takes engine 3's ready last, at 291.6 ps, plus 50 ps.
-set_output_delay {*}$outside -max 345 [get_ports in_ready]
+set_input_delay {*}$outside -min $engine_budget(func,in_data,min) [get_ports {in_data[*]}]
+set_input_delay {*}$outside -max $engine_budget(func,in_data,max) [get_ports {in_data[*]}]
+set_input_delay {*}$outside -min $engine_budget(func,in_last,min) [get_ports in_last]
+set_input_delay {*}$outside -max $engine_budget(func,in_last,max) [get_ports in_last]
+set_input_delay {*}$outside -min $engine_budget(func,in_valid,min) [get_ports in_valid]
+set_input_delay {*}$outside -max $engine_budget(func,in_valid,max) [get_ports in_valid]
+set_output_delay {*}$outside -min $engine_budget(func,in_ready,min) [get_ports in_ready]
+set_output_delay {*}$outside -max $engine_budget(func,in_ready,max) [get_ports in_ready]
 
 # Coded link out
-# Engine 4's keep bits may change from 4.3 ps after the mean at the merge, and 25 ps
-# later here.
-set_output_delay {*}$outside -min -30 [get_ports {out_data[*] out_keep[*] out_user[*] out_valid out_last}]
-# The AND-OR chain to the merge takes engine 5's data last, at 551.7 ps, plus 50 ps.
-set_output_delay {*}$outside -max 605 [get_ports {out_data[*]}]
-# The east slice takes engine 3's keep bits last, at 460.4 ps, plus 50 ps.
-set_output_delay {*}$outside -max 515 [get_ports {out_keep[*]}]
-# The east slice takes engine 3's user bits last, at 477.6 ps, plus 50 ps.
-set_output_delay {*}$outside -max 530 [get_ports {out_user[*]}]
-# The merge takes engine 5's valid last, at 432.8 ps, plus 50 ps.
-set_output_delay {*}$outside -max 485 [get_ports out_valid]
-# The merge's latest last flag is engine 1's, at 369.7 ps, plus 50 ps.
-set_output_delay {*}$outside -max 420 [get_ports out_last]
-# The merge's ready reaches engine 0 first, at 98.6 ps, less 25 ps.
-set_input_delay {*}$outside -min 70 [get_ports out_ready]
-# The merge's ready reaches engine 5 last, at 440.9 ps, plus 50 ps.
-set_input_delay {*}$outside -max 495 [get_ports out_ready]
+set_output_delay {*}$outside -min $engine_budget(func,out_data,min) [get_ports {out_data[*]}]
+set_output_delay {*}$outside -max $engine_budget(func,out_data,max) [get_ports {out_data[*]}]
+set_output_delay {*}$outside -min $engine_budget(func,out_keep,min) [get_ports {out_keep[*]}]
+set_output_delay {*}$outside -max $engine_budget(func,out_keep,max) [get_ports {out_keep[*]}]
+set_output_delay {*}$outside -min $engine_budget(func,out_user,min) [get_ports {out_user[*]}]
+set_output_delay {*}$outside -max $engine_budget(func,out_user,max) [get_ports {out_user[*]}]
+set_output_delay {*}$outside -min $engine_budget(func,out_valid,min) [get_ports out_valid]
+set_output_delay {*}$outside -max $engine_budget(func,out_valid,max) [get_ports out_valid]
+set_output_delay {*}$outside -min $engine_budget(func,out_last,min) [get_ports out_last]
+set_output_delay {*}$outside -max $engine_budget(func,out_last,max) [get_ports out_last]
+set_input_delay {*}$outside -min $engine_budget(func,out_ready,min) [get_ports out_ready]
+set_input_delay {*}$outside -max $engine_budget(func,out_ready,max) [get_ports out_ready]
 
-# Configuration and status
-# The east slice reaches engine 2 first, at 76.5 ps, less 25 ps.
-set_input_delay {*}$outside -min 50 [get_ports cfg_force_raw]
-# The dispatch registers reach engine 5 last, at 467.8 ps, plus 50 ps.
-set_input_delay {*}$outside -max 520 [get_ports cfg_force_raw]
-# Engine 0's busy flag may change from 10.7 ps before the mean at the counters, and
-# 25 ps later here.
-set_output_delay {*}$outside -min -15 [get_ports {stat_busy stat_phase[*] stat_page_done stat_raw stat_overflow}]
-# The east slice takes engine 7's busy flag last, at 307.8 ps, plus 50 ps.
-set_output_delay {*}$outside -max 360 [get_ports stat_busy]
-# The counters take engine 1's raw flag last, at 367.7 ps, plus 50 ps.
-set_output_delay {*}$outside -max 420 [get_ports stat_raw]
-# The counters take engine 1's overflow flag last, at 410.0 ps, plus 50 ps.
-set_output_delay {*}$outside -max 460 [get_ports stat_overflow]
-# The top leaves the phase and page-done flags open, so they keep the planned 40% share.
-set_output_delay {*}$outside -max $top_share [get_ports {stat_phase[*] stat_page_done}]
+# Configuration and status. The top leaves the phase and page-done flags open, so their
+# maxima keep the planned 40% share.
+set_input_delay {*}$outside -min $engine_budget(func,cfg_force_raw,min) [get_ports cfg_force_raw]
+set_input_delay {*}$outside -max $engine_budget(func,cfg_force_raw,max) [get_ports cfg_force_raw]
+set_output_delay {*}$outside -min $engine_budget(func,stat_busy,min) [get_ports stat_busy]
+set_output_delay {*}$outside -max $engine_budget(func,stat_busy,max) [get_ports stat_busy]
+set_output_delay {*}$outside -min $engine_budget(func,stat_raw,min) [get_ports stat_raw]
+set_output_delay {*}$outside -max $engine_budget(func,stat_raw,max) [get_ports stat_raw]
+set_output_delay {*}$outside -min $engine_budget(func,stat_overflow,min) [get_ports stat_overflow]
+set_output_delay {*}$outside -max $engine_budget(func,stat_overflow,max) [get_ports stat_overflow]
+set_output_delay {*}$outside -min $engine_budget(func,stat_phase,min) [get_ports {stat_phase[*]}]
+set_output_delay {*}$outside -max $engine_budget(func,stat_phase,max) [get_ports {stat_phase[*]}]
+set_output_delay {*}$outside -min $engine_budget(func,stat_page_done,min) [get_ports stat_page_done]
+set_output_delay {*}$outside -max $engine_budget(func,stat_page_done,max) [get_ports stat_page_done]
 
 # Reset, synchronized to clk by the top
-# The east slice reaches engine 2 first, at 62.6 ps, less 25 ps.
-set_input_delay {*}$outside -min 35 [get_ports rst_n]
-# The synchronizer reaches engine 5 last, at 454.5 ps, plus 50 ps.
-set_input_delay {*}$outside -max 505 [get_ports rst_n]
+set_input_delay {*}$outside -min $engine_budget(func,rst_n,min) [get_ports rst_n]
+set_input_delay {*}$outside -max $engine_budget(func,rst_n,max) [get_ports rst_n]
 
-# Scan ports
-# Scan enable reaches engine 4 first, at 80.2 ps, and scan out may change from 33.6 ps
-# before the mean at the top's pins, each with 25 ps more. The top times these ports for
-# hold only in this mode, so the maxima keep the planned 40% share.
-set_input_delay {*}$outside -min 55 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max $top_share [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -min 5 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -max $top_share [get_ports {scan_out[*]}]
+# Scan ports. The top times these ports for hold only in this mode, so the maxima keep
+# the planned 40% share.
+set_input_delay {*}$outside -min $engine_budget(func,scan_en,min) [get_ports scan_en]
+set_input_delay {*}$outside -max $engine_budget(func,scan_en,max) [get_ports scan_en]
+set_input_delay {*}$outside -min $engine_budget(func,scan_in,min) [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $engine_budget(func,scan_in,max) [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -min $engine_budget(func,scan_out,min) [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $engine_budget(func,scan_out,max) [get_ports {scan_out[*]}]

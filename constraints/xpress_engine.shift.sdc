@@ -29,35 +29,36 @@ set_load 6 [all_outputs]
 set_max_transition 80 [all_outputs]
 
 # Port budgets: the functional ports take 40% of the shift period, as they still
-# launch and capture while the chains shift. The scan ports take the tester's 40% at
-# the top's pins and the top's scan routing, derived in the physical design document.
+# launch and capture while the chains shift, and keep their functional minima, since the
+# top's paths are the same in both modes and the flow's hold repair, which runs in
+# functional mode, covers this mode. The scan ports take the tester's 40% at the top's
+# pins and the top's scan routing. The values are derived from the top's flat paths and
+# written to constraints/xpress_engine.budgets.tcl by make engine-budgets-derive
+# (Physical design, "Engine port budgets").
 source /opt/signoff/sdc.tcl
+source constraints/xpress_engine.budgets.tcl
 set outside [at_mean_arrival clk]
 set top_share 4000
 
 # Scan ports
-# The minima come out as in functional mode, since the top's scan pins keep a 0 ps
-# minimum in both modes.
-set_input_delay {*}$outside -min 55 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -min 5 [get_ports {scan_out[*]}]
-# Scan enable reaches engine 5 last, at 4,423.2 ps, plus 50 ps.
-set_input_delay {*}$outside -max 4475 [get_ports scan_en]
-# The chains from the top's west pins reach engine 7 last, at 5,345.1 ps, plus 50 ps.
-set_input_delay {*}$outside -max 5400 [get_ports {scan_in[*]}]
-# Engine 7's chains reach the top's pins last, at 5,043.9 ps, plus 50 ps.
-set_output_delay {*}$outside -max 5095 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -min $engine_budget(shift,scan_en,min) [get_ports scan_en]
+set_input_delay {*}$outside -max $engine_budget(shift,scan_en,max) [get_ports scan_en]
+set_input_delay {*}$outside -min $engine_budget(shift,scan_in,min) [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $engine_budget(shift,scan_in,max) [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -min $engine_budget(shift,scan_out,min) [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $engine_budget(shift,scan_out,max) [get_ports {scan_out[*]}]
 
 # Functional ports
-# The top's paths are the same in both modes, so each group keeps its functional
-# minimum, and the flow's hold repair, which runs in functional mode, covers this mode.
 set functional_inputs [get_ports {in_data[*] in_last in_valid out_ready cfg_force_raw rst_n}]
 set functional_outputs [get_ports {in_ready out_data[*] out_keep[*] out_user[*] out_valid out_last stat_busy stat_phase[*] stat_page_done stat_raw stat_overflow}]
 set_input_delay {*}$outside -max $top_share $functional_inputs
-set_input_delay {*}$outside -min 20 [get_ports {in_data[*] in_last in_valid}]
-set_input_delay {*}$outside -min 70 [get_ports out_ready]
-set_input_delay {*}$outside -min 50 [get_ports cfg_force_raw]
-set_input_delay {*}$outside -min 35 [get_ports rst_n]
 set_output_delay {*}$outside -max $top_share $functional_outputs
-set_output_delay {*}$outside -min -45 [get_ports in_ready]
-set_output_delay {*}$outside -min -30 [get_ports {out_data[*] out_keep[*] out_user[*] out_valid out_last}]
-set_output_delay {*}$outside -min -15 [get_ports {stat_busy stat_phase[*] stat_page_done stat_raw stat_overflow}]
+foreach {signal ports} {in_data {in_data[*]} in_last in_last in_valid in_valid out_ready out_ready
+        cfg_force_raw cfg_force_raw rst_n rst_n} {
+    set_input_delay {*}$outside -min $engine_budget(func,$signal,min) [get_ports $ports]
+}
+foreach {signal ports} {in_ready in_ready out_data {out_data[*]} out_keep {out_keep[*]} out_user {out_user[*]}
+        out_valid out_valid out_last out_last stat_busy stat_busy stat_phase {stat_phase[*]}
+        stat_page_done stat_page_done stat_raw stat_raw stat_overflow stat_overflow} {
+    set_output_delay {*}$outside -min $engine_budget(func,$signal,min) [get_ports $ports]
+}

@@ -82,7 +82,7 @@ view_macros = $(if $(filter xpress_top,$(1)),$(ENGINE_VIEWS)/xpress_engine.lef $
 define views_liberty
 $(VIEWS_WORK)/$(1)/arcs.$(3).$(4).stamp: FORCE $(VIEWS)/$(1)/$(1).$(4).spef $(call view_macros,$(1),$(4))
 	$$(call views_need,$(2))
-	$$(call stamp,$(2) $(VIEWS)/$(1)/$(1).$(4).spef $(call view_macros,$(1),$(4)) constraints/$(1).$(3).sdc flow/view_arcs.tcl flow/lib.tcl $(SIGNOFF_SDC))
+	$$(call stamp,$(2) $(VIEWS)/$(1)/$(1).$(4).spef $(call view_macros,$(1),$(4)) constraints/$(1).$(3).sdc $(wildcard constraints/$(1).budgets.tcl) flow/view_arcs.tcl flow/lib.tcl $(SIGNOFF_SDC))
 
 $(VIEWS_WORK)/$(1)/arcs.$(3).$(4).json: $(VIEWS_WORK)/$(1)/arcs.$(3).$(4).stamp
 	$$(call measure_arcs,$(1),$(2),$(VIEWS)/$(1)/$(1).$(4).spef,constraints/$(1).$(3).sdc,$(3),$(4),$(call view_macros,$(1),$(4)))
@@ -106,7 +106,7 @@ endef
 # Constraints of a level in one mode and corner, against that corner's mean clock arrival
 define views_sdc
 $(VIEWS_WORK)/$(1)/sdc.$(3).$(4).stamp: FORCE $(VIEWS)/$(1)/$(1).$(4).spef $(5)
-	$$(call stamp,$(2) $(VIEWS)/$(1)/$(1).$(4).spef $(5) constraints/$(1).$(3).sdc flow/views.tcl flow/lib.tcl $(SIGNOFF_SDC))
+	$$(call stamp,$(2) $(VIEWS)/$(1)/$(1).$(4).spef $(5) constraints/$(1).$(3).sdc $(wildcard constraints/$(1).budgets.tcl) flow/views.tcl flow/lib.tcl $(SIGNOFF_SDC))
 
 $(VIEWS)/$(1)/$(1).$(3).$(4).sdc: $(VIEWS_WORK)/$(1)/sdc.$(3).$(4).stamp
 	VIEW_STEP=sdc VIEW_DESIGN=$(1) VIEW_DB=$(2) VIEW_OUT=$(VIEWS)/$(1) VIEW_WORK=$(VIEWS_WORK)/$(1) VIEW_MODE=$(3) VIEW_CORNER=$(4) \

@@ -1,5 +1,8 @@
 #!/usr/bin/env bash
-# Engine port budgets from the top's paths
+# Engine port budgets and the top's paths. By default the committed budgets are held
+# against the flat paths; with BUDGET_DERIVE=1 the budgets are derived from them and
+# written to constraints/xpress_engine.budgets.tcl and signoff/xpress_engine.budgets.toml,
+# naming the layout as BUDGET_SOURCE.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,8 +14,9 @@ engine=$build/xpress_engine/final/xpress_engine
 top=$build/xpress_top/final/xpress_top
 views=$build/xpress_engine/views
 parasitics=${BUDGET_PARASITICS:-$build/ownchecks/flat_timing}
-constraints=${BUDGET_CONSTRAINTS:-constraints}
-work=${BUDGET_WORK:-build/budgets}
+constraints=constraints
+budgets=$constraints/xpress_engine.budgets.tcl
+work=${BUDGET_WORK:-$build/budgets}
 mkdir -p "$work"
 
 fail() {
@@ -25,7 +29,7 @@ run() {
 }
 
 for file in $engine.odb $engine.v $top.odb $top.v $views/xpress_engine_ss.lib $views/xpress_engine_ff.lib \
-        $constraints/xpress_engine.func.sdc $constraints/xpress_engine.shift.sdc; do
+        $constraints/xpress_engine.func.sdc $constraints/xpress_engine.shift.sdc $budgets; do
     [ -f "$file" ] || fail "$file is missing"
 done
 
@@ -78,5 +82,13 @@ for mode in func shift; do
     grep -E "^(engine alone|wrote)" "$work/engine_$mode.log"
 done
 
-# Derive the budgets and hold the engine's constraints against the flat paths
-python3 scripts/engine_budgets.py --work "$work" --layout "$build" --report "$work/budgets.txt"
+if [ "${BUDGET_DERIVE:-0}" = 1 ]; then
+    # Derive the budgets and write them for the engine's constraints and sign-off
+    [ -n "${BUDGET_SOURCE:-}" ] || fail "BUDGET_SOURCE must name the layout that the budgets come from"
+    python3 scripts/engine_budgets.py --work "$work" --layout "$build" --report "$work/budgets.txt" \
+        --budgets "$budgets" --derive --toml signoff/xpress_engine.budgets.toml --source "$BUDGET_SOURCE"
+else
+    # Hold the committed budgets, as the engine's constraints read them, against the flat paths
+    python3 scripts/engine_budgets.py --work "$work" --layout "$build" --report "$work/budgets.txt" \
+        --budgets "$budgets"
+fi
