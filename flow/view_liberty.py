@@ -91,6 +91,92 @@ def clock_groups(tree):
     return groups
 
 
+def read_budgets(path, mode):
+    """Budgets of constraints/xpress_engine.budgets.tcl for one mode: {(signal, side): ps}"""
+    budgets = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split(";#")[0].strip()
+            if not text or text.startswith("#"):
+                continue
+            found = re.fullmatch(r"set engine_budget\((\w+),(\w+),(min|max)\)\s+(-?\d+(?:\.\d+)?)", text)
+            if not found:
+                sys.exit(f"view: {path}:{number}: unreadable line: {line.rstrip()}")
+            if found.group(1) == mode:
+                budgets[(found.group(2), found.group(3))] = float(found.group(4))
+    if not budgets:
+        sys.exit(f"view: {path} holds no budget of mode {mode}")
+    return budgets
+
+
+def bound_arcs(arcs, budgets, skip_max, uncertainty, derate):
+    """Hold each arc to the port's budget, so that a level timed with the view keeps its side
+    of every port within the budget: the late clock-to-output no earlier, and the early one
+    no later, than the budget lets the block drive the port; setup and hold no smaller than
+    the budget lets the data arrive. Budgets count from the block's mean clock arrival
+    (mean, for each clock transition), and the level applies its own uncertainty and derates
+    to these arcs again, so the bounds take them out."""
+    setup_u, hold_u = uncertainty
+    early, late = derate
+    counts = {"bounded": 0, "raised": 0}
+
+    def signal(port):
+        return re.sub(r"\[\d+\]$", "", port)
+
+    def bound(rows, limits, pick):
+        changed = 0
+        out = []
+        for row, limit in zip(rows, limits):
+            new = [pick(value, limit) for value in row]
+            changed += sum(1 for a, b in zip(row, new) if abs(a - b) > 1e-9)
+            out.append(new)
+        return out, changed
+
+    for port, entries in arcs["outputs"].items():
+        name = signal(port)
+        for arc in entries:
+            clock = arcs["clocks"][arc["clock"]]
+            period, mean = clock["period"], clock["mean"]
+            for kind in ("max", "min"):
+                key = (name, kind)
+                if key not in budgets or (kind == "max" and name in skip_max):
+                    continue
+                if kind == "max":
+                    limits = [(m + period - budgets[key] - setup_u) / late for m in mean]
+                    pick = max
+                else:
+                    limits = [(m - budgets[key] + hold_u) / early for m in mean]
+                    pick = min
+                for edge in ("rise", "fall"):
+                    rows = arc[f"{kind}_{edge}"]
+                    if rows is None or all(value is None for row in rows for value in row):
+                        continue
+                    arc[f"{kind}_{edge}"], changed = bound(rows, limits, pick)
+                    counts["raised"] += changed
+                counts["bounded"] += 1
+    for port, entries in arcs["inputs"].items():
+        name = signal(port)
+        for arc in entries:
+            clock = arcs["clocks"][arc["clock"]]
+            period, mean = clock["period"], clock["mean"]
+            for check, kind in (("setup", "max"), ("hold", "min")):
+                key = (name, kind)
+                if key not in budgets or (kind == "max" and name in skip_max):
+                    continue
+                if check == "setup":
+                    limits = [period - m - budgets[key] - setup_u for m in mean]
+                else:
+                    limits = [m + budgets[key] - hold_u for m in mean]
+                for edge in ("rise", "fall"):
+                    rows = arc[f"{check}_{edge}"]
+                    if rows is None or all(value is None for row in rows for value in row):
+                        continue
+                    arc[f"{check}_{edge}"], changed = bound(rows, limits, max)
+                    counts["raised"] += changed
+                counts["bounded"] += 1
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--skeleton", required=True, help="the router's view of the same level and corner")
@@ -98,12 +184,25 @@ def main():
     parser.add_argument("--library", required=True, help="name of the written library")
     parser.add_argument("--header", required=True, help="comment line at the top")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--budgets", help="port budgets (Tcl); the view then binds the level that uses it to them")
+    parser.add_argument("--budget-mode", default="func")
+    parser.add_argument("--skip-max", nargs="*", default=[], help="signals whose maxima are not bound")
+    parser.add_argument("--uncertainty", nargs=2, type=float, metavar=("SETUP", "HOLD"),
+                        help="the using level's clock uncertainty, ps")
+    parser.add_argument("--derate", nargs=2, type=float, metavar=("EARLY", "LATE"),
+                        help="the using level's cell delay derates")
     args = parser.parse_args()
 
     with open(args.skeleton) as handle:
         text = handle.read()
     with open(args.arcs) as handle:
         arcs = json.load(handle)
+    bounded = None
+    if args.budgets:
+        if not args.uncertainty or not args.derate:
+            sys.exit("view: --budgets needs --uncertainty and --derate")
+        budgets = read_budgets(args.budgets, args.budget_mode)
+        bounded = bound_arcs(arcs, budgets, set(args.skip_max), args.uncertainty, args.derate)
 
     # Drop the model's own header comments, which speak of its arcs, then rename the
     # library and add the templates of the measured grids
@@ -184,10 +283,17 @@ def main():
                      f"corner {arcs['corner']}: delays without derate, setup and hold with the level's derates, no "
                      "clock uncertainty, each port delay counted from its clock's edge at the port. Two arcs stand "
                      "for each output, its late and its early arrival. */\n")
+        if bounded is not None:
+            handle.write(f"/* Budget view: each arc held to the port budgets of {args.budgets} (mode {args.budget_mode}), "
+                         f"with the using level's uncertainty {args.uncertainty[0]:g}/{args.uncertainty[1]:g} ps and "
+                         f"derates {args.derate[0]:g}/{args.derate[1]:g} taken out; for that level's layout flow, not "
+                         "for its sign-off. */\n")
         handle.write("".join(pieces))
     print(f"wrote {args.out}: {counts['outputs']} outputs, {counts['inputs']} inputs and {counts['clocks']} clocks "
           f"with measured arcs; {len(arcs['untimed'])} ports untimed in this mode; "
-          f"{counts['dropped']} arcs of {args.skeleton} replaced")
+          f"{counts['dropped']} arcs of {args.skeleton} replaced"
+          + (f"; {bounded['bounded']} arcs bound to budgets, {bounded['raised']} table points moved"
+             if bounded is not None else ""))
 
 
 if __name__ == "__main__":

@@ -5,6 +5,8 @@ source [file dirname [info script]]/../lib.tcl
 set design xpress_top
 set platform [flow_env PLATFORM_DIR]
 set engine_views [flow_env ENGINE_VIEWS]
+# The layout stages read the engine's budget views, checks of the final top its measured views
+set engine_libs [flow_env ENGINE_TIMING_VIEWS $engine_views]
 set cells_dir [file normalize [file dirname [info script]]/../cells]
 set_thread_count [flow_env FLOW_THREADS 4]
 
@@ -17,7 +19,7 @@ foreach {corner tag} {ss SS ff FF} {
         }
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    read_liberty -corner $corner $engine_views/xpress_engine_$corner.lib
+    read_liberty -corner $corner $engine_libs/xpress_engine_$corner.lib
 }
 
 # Read the layout views, or the database of the previous stage
