@@ -106,7 +106,11 @@ foreach round {1 2 3} {
     puts "round $round: [dict size $late] registers delayed"
 }
 puts "delay cells lent to engine links: $lent"
-repair_timing -hold -hold_margin 12
+# Sign-off reads the page input ports' hold paths about 6 ps worse than this session:
+# it takes a reference register 3.5 ps earlier for the port budgets and drives the clock
+# port (s_axis_tdata[46] into the dispatch: 12.2 ps here, 6.1 ps at sign-off, runs r15).
+# The margin keeps sign-off's hold above its 8 ps aim.
+repair_timing -hold -hold_margin 16
 detailed_placement
 check_placement -verbose
 
