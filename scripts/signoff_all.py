@@ -43,6 +43,11 @@ def make_steps():
         Step("top-route", "build", needs=["engine-views"]),
         Step("top-gds", "build", needs=["top-route"]),
         Step("top-final-picture", "build", needs=["top-gds"]),
+        # The views and their manifests come before sign-off, whose --record rewrites
+        # runs/signoff.csv in the checkout that the manifests name
+        Step("views", "build", needs=["engine-gds", "engine-views", "top-gds"]),
+        Step("views-readback", "own", needs=["views"], passed=r"^VIEWS READBACK PASS", failed=r"^VIEWS READBACK FAIL"),
+        Step("views-compare", "own", needs=["views"], passed=r"^VIEWS COMPARE PASS", failed=r"^VIEWS COMPARE FAIL"),
         Step("engine-signoff", "signoff", needs=["engine-gds"], level="xpress_engine"),
         Step("engine-excerpt", "excerpt", after=["engine-signoff"], level="xpress_engine"),
         Step("top-signoff", "signoff", needs=["top-gds", "engine-views"], after=["engine-signoff"], level="xpress_top"),
@@ -57,9 +62,6 @@ def make_steps():
         Step("top-ir", "own", needs=["top-gds"], passed=r"^static drop within", failed=r"static drop over"),
         Step("flat-timing", "own", needs=["engine-gds", "top-gds"], passed=r"^FLAT TIMING PASS: mode", failed=r"^FLAT TIMING FAIL", count=2),
         Step("engine-budgets", "own", after=["flat-timing"], needs=["engine-gds", "top-gds"], passed=r"^ENGINE BUDGETS PASS", failed=r"^ENGINE BUDGETS FAIL"),
-        Step("views", "build", needs=["engine-gds", "engine-views", "top-gds"]),
-        Step("views-readback", "own", needs=["views"], passed=r"^VIEWS READBACK PASS", failed=r"^VIEWS READBACK FAIL"),
-        Step("views-compare", "own", needs=["views"], passed=r"^VIEWS COMPARE PASS", failed=r"^VIEWS COMPARE FAIL"),
     ]
 
 
