@@ -414,9 +414,10 @@ checks. The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
      - SS, TT, FF
    * - manifest
      - file, size, sha256 and commit of every view; the manifests of the
-       release run of commit ``827f408`` are in ``signoff/reports/``
-       (``views_*.manifest``), whose commit carries ``-dirty`` because
-       sign-off's ``--record`` rewrites ``runs/signoff.csv`` during the run
+       release run are in ``signoff/reports/`` (``views_*.manifest``);
+       ``make signoff`` writes the views before sign-off's ``--record``
+       rewrites ``runs/signoff.csv``, so the manifests name the release
+       commit as it was checked out
      - none
 
 The resolved SDC counts each budget from the mean of the registers' early and
@@ -445,6 +446,72 @@ router's model writer and failed this check (its arcs are described in
 The approved cell list (``flow/cells/approved_cells.txt``) and its generator
 (``scripts/make_cell_list.py``) come with the views, and the instance reports
 by cell and Vt of both levels are in ``signoff/reports/``.
+
+The engine's port budgets
+-------------------------
+
+The engine views in the hand-off are measured on the engine's layout, and the
+engine was closed against port budgets that count from the mean clock arrival
+at its own registers (*Physical design*, "Engine port budgets"). A change of
+the top, such as an ECO near the spine, must keep the top's side of every
+engine port within them, since the engine's own sign-off holds only its side.
+The budgets of release 1.2, in ps, are those of
+``constraints/xpress_engine.budgets.tcl``; functional ports in shift mode keep
+their functional minimum and a maximum of 4,000 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Minimum
+     - Maximum, ``func``
+     - Maximum, ``shift``
+   * - ``in_data``, ``in_last``, ``in_valid`` (in)
+     - 20
+     - 620, 565, 395
+     - 4,000
+   * - ``in_ready`` (out)
+     - -25
+     - 400
+     - 4,000
+   * - ``out_data``, ``out_keep``, ``out_user``, ``out_valid``, ``out_last`` (out)
+     - -15
+     - 575, 530, 545, 480, 455
+     - 4,000
+   * - ``out_ready`` (in)
+     - 55
+     - 500
+     - 4,000
+   * - ``cfg_force_raw`` (in)
+     - 70
+     - 465
+     - 4,000
+   * - ``stat_busy``, ``stat_raw``, ``stat_overflow`` (out)
+     - -15
+     - 340, 505, 470
+     - 4,000
+   * - ``stat_phase``, ``stat_page_done`` (out, open at the top)
+     - -15
+     - 364
+     - 4,000
+   * - ``rst_n`` (in)
+     - 40
+     - 530
+     - 4,000
+   * - ``scan_en``, ``scan_in`` (in)
+     - 50
+     - 364
+     - 4,380, 5,300
+   * - ``scan_out`` (out)
+     - 20
+     - 364
+     - 5,070
+
+An input's minimum and maximum bound its arrival after the engine's mean; an
+output's are set_output_delay values, so that a negative minimum holds the
+output until that long after the mean. ``make engine-budgets`` holds the top's
+flat paths against them; the top's layout flow reads budget views of the
+engine, which carry them in their arcs.
 
 What rests on estimates
 -----------------------

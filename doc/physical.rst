@@ -430,8 +430,16 @@ maximum allowance, because the signals of one group reach the engine over
 different top paths. One maximum for the page link (650 ps) would leave
 ``in_valid`` 155.2 ps short in the engine's own timing, and one for the coded
 link (605 ps) would leave ``out_valid`` 79.2 ps short. Budgets are rounded
-outward to 5 ps. Ports that the top leaves open in functional mode keep the
-planned 364 ps.
+outward to 5 ps. Ports that the top leaves open in functional mode, and the
+scan ports' maxima in that mode, keep the planned 364 ps. A measured maximum
+is no longer held at the planned share when it comes out larger than the
+measured path less the allowance: that cap left ``in_ready`` in release 1.1
+with 17 ps of allowance, less than the flat check's own excess. Instead, each
+maximum is held to what the engine's paths behind the port can take: the
+engine's own slack at that port with the port delay at 0 ps, at the period
+and with the specification's 27 ps of setup uncertainty. A derived maximum
+above it stops the derivation, since then the top's side must be shortened
+instead.
 
 .. list-table::
    :header-rows: 1
@@ -458,10 +466,11 @@ planned 364 ps.
        top path that grows or an engine tree that comes out faster, which moves
        the engine's mean earlier.
 
-Budgets
-~~~~~~~
+Budgets of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
-In the tables, clock is the launch or capture clock against the engine's mean,
+The tables below are the first derivation, from the 1.0 top; the budgets of
+release 1.2 follow under "Second round". In the tables, clock is the launch or capture clock against the engine's mean,
 register is the clock-to-output for an input and the setup or hold time for an
 output, and the engines' spine is the shortest (FF) or longest (SS) spine of
 each of the eight engines, from the least to the most. Times are in ps.
@@ -837,8 +846,9 @@ looser than the flat timing of the same port in any engine: the engine's own
 slack must not exceed the flat slack, at FF for hold and at SS for setup. The
 measurement therefore also times the engine alone against its constraints,
 once as written and once with every port delay at 0 ps, and compares the
-slacks port by port. The second timing gives the loosest value each budget
-could take.
+slacks port by port. The difference between the two timings of a port is the
+port delay as the engine reads it, which must equal the committed budget; the
+second timing alone gives the most each maximum could take.
 
 .. list-table::
    :header-rows: 1
@@ -850,69 +860,451 @@ could take.
      - fails, 17 signals looser than the flat paths
      - ``in_data`` maximum 259.8 ps looser, ``in_ready`` minimum 19.2 ps
        looser
-   * - these budgets, on the 1.0 top
+   * - the first budgets, on the 1.0 top
      - passes
      - ``in_valid`` maximum 6.2 ps (with 364 ps, before it took 400 ps),
        ``out_keep`` minimum 18.9 ps and ``in_last`` maximum 19.4 ps stricter
        than the flat paths
-   * - these budgets, on the top re-closed on them (release 1.1)
+   * - the first budgets, on the top re-closed on them (release 1.1)
      - fails, 3 signals looser than the flat paths
-     - ``in_last`` maximum 89.6 ps (the top's path 510.3 ps), ``stat_raw``
-       maximum 39.2 ps and ``in_ready`` maximum 11.0 ps looser
+     - ``in_last`` maximum 89.6 ps (the top's path 514.7 ps as the engine's
+       check reads it), ``stat_raw`` maximum 39.2 ps and ``in_ready`` maximum
+       11.0 ps looser
+   * - the second budgets, on the top closed with budget views (release 1.2)
+     - passes
+     - ``scan_en`` maximum in shift mode 11.4 ps, ``out_data`` minimum
+       34.7 ps and ``in_valid`` maximum 39.9 ps within the budgets
 
 The minima let the engine drop the hold buffers that the 0 ps minimum put on
-its input paths. On the release layout the flat hold slack of each input port,
-less the engine's own hold buffers on the path, is still at least 45.3 ps at
-FF (``rst_n``), so the flat hold stays well above +8 ps without them. In the
-engine's own timing without those buffers the hold slack under the new minima
-is about 15.5 ps on ``in_data``, 20.5 ps on ``in_last``, 20.8 ps on
-``scan_in`` and 8.7 ps on ``rst_n``, so only ``rst_n`` would keep a buffer
-under the repair's 10 ps margin. Since the engine's own hold check is at least
-as strict as the flat one on every port, a hold repair of the engine carries
-over to the flat design.
+its input paths. Since the engine's own hold check is at least as strict as
+the flat one on every port, a hold repair of the engine carries over to the
+flat design. On the release layout of 1.1 the engine carried 143 hold cells
+on the shortest paths of 120 inputs, 1,879 ps in all, against 310 cells on
+136 inputs and 4,087 ps on the 1.0 engine (a timing session at FF on each
+layout with its own constraints). The cells left come from the engine's hold
+repair margin of 12 ps.
 
-The top re-closed on these budgets and on measured views found the engines'
-inputs much less critical than the router's views had shown them, and its
-repair let three paths grow past their maximums: ``in_last`` from the
-dispatch into engine 5 by 137 ps. Flat timing of the real netlists still
-passes in both modes (setup +37.3 ps at SS and hold +10.4 ps at FF in the
-release run of 1.1), since the engine's own side of those ports is short, but
-the engine's constraints no longer bound the top there. The check is listed
-as open in ``signoff/pending``; deriving the budgets again from the new top
-changes the engine's constraints, and so the engine and then the top once
-more.
+Second round (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the release layout of 1.1 the engine carries 143 hold cells on the
-shortest paths of 120 inputs, 1,879 ps in all, against 310 cells on 136
-inputs and 4,087 ps on the 1.0 engine (a timing session at FF on each layout
-with its own constraints). The cells left come from the engine's hold repair
-margin of 12 ps: on ``in_data[0]`` the router's timer read 36 ps of slack with
-its two cells, 12 ps less than OpenROAD's timer, and so about 11 ps without
-them.
+The top of release 1.1, re-closed on the first budgets and on measured views,
+took longer paths than three maximums allowed. Each grew where the top's own
+timing saw no reason to keep it short: the measured views give the engine's
+real arcs, and behind ``in_last`` the engine needs about 130 ps, so the top
+read more than 400 ps of slack on it, while the budget allowed 425 ps in all.
+The top's paths of 1.0 and 1.1, split as above (ps, SS):
 
-The engine of release 1.0 was built against the planned share. Against the
-new maxima its own setup fails on two ports. ``in_data`` falls to -46.9 ps at
-``in_data[79]``, a path that carries 71 ps of hold buffers at SS, and without
-its hold buffers the worst ``in_data`` path would have +9.3 ps. ``out_ready``
-falls to -1.8 ps. Every other port keeps at least 17.3 ps of setup, and every
-port keeps its hold, with 2.6 ps at least (``out_data``). The engine must be
-rebuilt against these constraints before its sign-off passes again.
+.. list-table::
+   :header-rows: 1
 
-Measuring again
-~~~~~~~~~~~~~~~
+   * - Signal
+     - Path
+     - Clock 1.0 / 1.1
+     - Register 1.0 / 1.1
+     - Spine 1.0 / 1.1
+     - Delay 1.0 / 1.1
+   * - ``in_last``
+     - dispatch to engine 5
+     - +98.0 / +66.3
+     - 77.5 / 161.2
+     - 198.0 / 282.8
+     - 373.5 / 510.3
+   * - ``stat_raw``
+     - engine 1 to the counters
+     - +19.4 / -7.4
+     - 31.0 / 41.7
+     - 356.2 / 403.3
+     - 367.7 / 452.5
+   * - ``in_ready``
+     - engine 3 to the east slice
+     - +0.6 / -10.1
+     - 60.1 / 60.8
+     - 232.2 / 276.1
+     - 291.6 / 347.0
 
-``make engine-budgets`` runs ``scripts/engine_budgets.sh`` on the layout in
-``BUILD``. It needs the parasitics of ``make flat-timing`` and stops when they
-were extracted from other databases. It finds the top's reference registers,
-measures every engine port of the flat design in both modes
-(``FLAT_STEP=budgets`` of ``scripts/flat_timing.tcl``), times the engine alone
-against its constraints (``FLAT_STEP=budgets_engine``), and writes the
-derivation and the check to ``build/budgets/budgets.txt``. It fails when the
-engine's own timing of any port is looser than a flat path. The allowances
-stand in ``scripts/engine_budgets.py``. The figures above come from the layout
-of release 1.0 (commit ``dd090ea``) and its flat run's parasitics, by
-``scripts/engine_budgets.sh`` with ``BUILD`` pointed at the release build, in
-about a minute with four threads.
+The launch and capture clocks moved earlier by 11 to 32 ps, since 1.1 dropped
+the west branch's lead, which helps an input and costs an output. The rest is
+the top's own side. On ``in_last`` the dispatch register (an SDFHx3 in the
+west strip) drove 60 um of wire to its first inverter, 14.7 fF at a 105 ps
+transition, so its clock-to-output doubled, and three inverters (INVx3,
+INVx2, INVx4) carried the line 270 um to engines 0, 1, 4 and 5 with
+transitions up to 169 ps. ``stat_raw`` and ``in_ready`` took 44 to 47 ps more
+spine on their way to the counters and the east slice. None of these paths
+was near a limit in the top's own timing, so neither the placer nor the
+repair kept them short; they are only bounded by the engine's budgets, which
+the top's flow did not see.
+
+The second round closes the gap at that cause, for every signal alike:
+
+- The budgets are derived again from the 1.1 top. On every port the engine's
+  own paths take the new maximum with room to spare (``in_last`` up to
+  704.3 ps against 565 ps, the least room 38.9 ps on ``out_ready``), while
+  shortening the top's side would mean buffering and moving registers on
+  spine lines of 270 to 400 um. The time of a port therefore goes to the
+  level that has the distance. The minima are derived again as well, and
+  some rise (``cfg_force_raw`` from 50 to 70 ps, ``out_*`` from -30 to
+  -15 ps), which the engine's hold repair covers.
+- The top's layout flow times the engines with budget views
+  (``build/xpress_engine/views/budget/``, written by ``flow/view_liberty.py
+  --budgets``): the measured view with each arc held to the port's budget.
+  A setup arc is at least the period less the engine's mean clock arrival,
+  the budget and the top's setup uncertainty, a hold arc at least the mean
+  plus the minimum less the hold uncertainty; the late clock-to-output is at
+  least the mean plus the period less the maximum and the uncertainty, and
+  the early one at most the mean less the minimum plus the hold uncertainty,
+  each divided by the top's derate, which the top applies again. The top's
+  placement, repair and ECO then keep each path within its budget, where
+  before they kept it only within the engine's real needs. Its sign-off and
+  flat timing still read the measured views.
+
+The engine was built again on the new budgets, its views written again, and
+the top closed on their budget views. ``in_last`` from the dispatch now leaves
+its register through a BUFx2 placed beside it (69.3 ps clock-to-output) and
+reaches engine 5 through four buffers, 440.5 ps at worst (engine 7, from the
+east slice). Against the 1.1 round (all in ps; top path is the port delay at
+which the engine's own check would read the flat slack, so that a maximum
+holds when the top path is below it and a minimum when above; margin is the
+room left, with the allowance in brackets; scan minima are the same in both
+modes):
+
+.. Generated by scripts/budget_rounds.py from runs/r15/budgets_1.1.txt and runs/r15/budgets_1.2.txt
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Signal
+     - Bound
+     - Budget 1.1
+     - Top path 1.1
+     - Budget 1.2
+     - Top path 1.2
+     - Margin (allowance)
+   * - func
+     - ``in_data``
+     - min
+     - 20
+     - 56.8
+     - 20
+     - 72.6
+     - 52.6 (25)
+   * - func
+     - ``in_last``
+     - min
+     - 20
+     - 118.0
+     - 20
+     - 86.3
+     - 66.3 (25)
+   * - func
+     - ``in_valid``
+     - min
+     - 20
+     - 109.8
+     - 20
+     - 92.3
+     - 72.3 (25)
+   * - func
+     - ``in_data``
+     - max
+     - 650
+     - 605.4
+     - 620
+     - 523.6
+     - 96.4 (50)
+   * - func
+     - ``in_last``
+     - max
+     - 425
+     - 514.7
+     - 565
+     - 432.6
+     - 132.4 (50)
+   * - func
+     - ``in_valid``
+     - max
+     - 400
+     - 343.5
+     - 395
+     - 355.1
+     - 39.9 (50)
+   * - func
+     - ``in_ready``
+     - min
+     - -45
+     - 0.8
+     - -25
+     - 42.1
+     - 67.1 (25)
+   * - func
+     - ``in_ready``
+     - max
+     - 345
+     - 356.0
+     - 400
+     - 256.3
+     - 143.7 (50)
+   * - func
+     - ``out_data``
+     - min
+     - -30
+     - 19.4
+     - -15
+     - 19.7
+     - 34.7 (25)
+   * - func
+     - ``out_keep``
+     - min
+     - -30
+     - 16.0
+     - -15
+     - 26.4
+     - 41.4 (25)
+   * - func
+     - ``out_user``
+     - min
+     - -30
+     - 20.4
+     - -15
+     - 20.3
+     - 35.3 (25)
+   * - func
+     - ``out_valid``
+     - min
+     - -30
+     - 43.6
+     - -15
+     - 36.9
+     - 51.9 (25)
+   * - func
+     - ``out_last``
+     - min
+     - -30
+     - 33.8
+     - -15
+     - 24.8
+     - 39.8 (25)
+   * - func
+     - ``out_data``
+     - max
+     - 605
+     - 549.0
+     - 575
+     - 520.6
+     - 54.4 (50)
+   * - func
+     - ``out_keep``
+     - max
+     - 515
+     - 480.0
+     - 530
+     - 414.8
+     - 115.2 (50)
+   * - func
+     - ``out_user``
+     - max
+     - 530
+     - 485.5
+     - 545
+     - 430.3
+     - 114.7 (50)
+   * - func
+     - ``out_valid``
+     - max
+     - 485
+     - 434.5
+     - 480
+     - 415.1
+     - 64.9 (50)
+   * - func
+     - ``out_last``
+     - max
+     - 420
+     - 407.6
+     - 455
+     - 375.5
+     - 79.5 (50)
+   * - func
+     - ``out_ready``
+     - min
+     - 70
+     - 97.2
+     - 55
+     - 126.2
+     - 71.2 (25)
+   * - func
+     - ``out_ready``
+     - max
+     - 495
+     - 471.4
+     - 500
+     - 425.3
+     - 74.7 (50)
+   * - func
+     - ``cfg_force_raw``
+     - min
+     - 50
+     - 114.5
+     - 70
+     - 131.1
+     - 61.1 (25)
+   * - func
+     - ``cfg_force_raw``
+     - max
+     - 520
+     - 414.4
+     - 465
+     - 414.1
+     - 50.9 (50)
+   * - func
+     - ``stat_busy``
+     - min
+     - -15
+     - 13.5
+     - -15
+     - 64.9
+     - 79.9 (25)
+   * - func
+     - ``stat_raw``
+     - min
+     - -15
+     - 36.5
+     - -15
+     - 53.6
+     - 68.6 (25)
+   * - func
+     - ``stat_overflow``
+     - min
+     - -15
+     - 34.8
+     - -15
+     - 52.6
+     - 67.7 (25)
+   * - func
+     - ``stat_busy``
+     - max
+     - 360
+     - 306.5
+     - 340
+     - 286.2
+     - 53.8 (50)
+   * - func
+     - ``stat_raw``
+     - max
+     - 420
+     - 459.2
+     - 505
+     - 423.5
+     - 81.5 (50)
+   * - func
+     - ``stat_overflow``
+     - max
+     - 460
+     - 448.3
+     - 470
+     - 420.4
+     - 49.6 (50)
+   * - func
+     - ``rst_n``
+     - min
+     - 35
+     - 87.8
+     - 40
+     - 92.1
+     - 52.1 (25)
+   * - func
+     - ``rst_n``
+     - max
+     - 505
+     - 478.2
+     - 530
+     - 435.4
+     - 94.6 (50)
+   * - func
+     - ``scan_en``
+     - min
+     - 55
+     - 127.4
+     - 50
+     - 121.1
+     - 71.1 (25)
+   * - func
+     - ``scan_in``
+     - min
+     - 55
+     - 90.2
+     - 50
+     - 117.1
+     - 67.1 (25)
+   * - func
+     - ``scan_out``
+     - min
+     - 5
+     - 46.2
+     - 20
+     - 113.2
+     - 93.2 (25)
+   * - shift
+     - ``scan_en``
+     - max
+     - 4475
+     - 4339.4
+     - 4380
+     - 4368.6
+     - 11.4 (50)
+   * - shift
+     - ``scan_in``
+     - max
+     - 5400
+     - 5273.4
+     - 5300
+     - 5219.0
+     - 81.0 (50)
+   * - shift
+     - ``scan_out``
+     - max
+     - 5095
+     - 5023.8
+     - 5070
+     - 4956.8
+     - 113.2 (50)
+
+Every bound holds, with 11.4 ps left at least (the shift maximum of
+``scan_en``, whose top path grew by 29 ps: the budget views hold the
+functional mode only, and the scan ports' maxima are held by the check
+alone). The smallest functional margin is 34.7 ps on the ``out_data``
+minimum. The round has converged in the sense that matters for the hand-off:
+the budgets were derived from one top and the top built on them keeps within
+each with room, so the engine's constraints bound the top's paths again.
+Deriving once more from the 1.2 top would tighten several maxima (``in_last``
+to 495 ps) and change the engine again; it is not done, since nothing binds.
+
+Deriving and checking
+~~~~~~~~~~~~~~~~~~~~~
+
+``make engine-budgets-derive BUDGET_SOURCE="..."`` runs
+``scripts/engine_budgets.sh`` with ``BUDGET_DERIVE=1`` on the layout in
+``BUILD``, after ``make flat-timing``, and writes
+``constraints/xpress_engine.budgets.tcl``, which both engine constraint
+files source, and ``signoff/xpress_engine.budgets.toml``, sign-off's port
+entries, which the engine's configuration includes. Both files are generated
+and say so; ``BUDGET_SOURCE`` names the layout they came from. It is run by
+hand after a change of the top, and the engine, its views and the top are
+then built again. It writes nothing when a maximum exceeds what the engine
+takes. The allowances stand in ``scripts/engine_budgets.py``.
+
+``make engine-budgets``, a step of ``make signoff``, only checks. It needs the
+parasitics of ``make flat-timing`` and stops when they were extracted from
+other databases. It finds the top's reference registers, measures every
+engine port of the flat design in both modes (``FLAT_STEP=budgets`` of
+``scripts/flat_timing.tcl``), times the engine alone against its constraints
+(``FLAT_STEP=budgets_engine``), and writes ``build/budgets/budgets.txt``. It
+fails when the engine's own timing of any port is looser than a flat path,
+when the constraints do not give the committed budget of a port, or when a
+budget is missing. With the budgets of 1.1 written into the budgets file, it
+failed on the 1.1 top on ``in_last``, ``in_ready`` and ``stat_raw``, as
+before (runs r15). ``scripts/budget_rounds.py`` writes the table above from
+two of its reports.
 
 Constraints by mode
 -------------------
