@@ -172,8 +172,9 @@ the clock edge as it arrives, on average, at the top's registers, not from the
 clock pin. The hand-off SDC gives that mean arrival as a number for each
 corner, and your clock tree must deliver the edge to your own registers at the
 same time. Top sign-off kept every port register's clock within 5% of the
-period of that mean; the worst, ``m_axis_tdata[13]``, stood 12.3 ps from it
-at SS (release run of commit ``827f408``). Every minimum delay
+period of that mean; the worst in the functional mode, the dispatch register
+``u_dispatch.high_data[104]``, stood 13.8 ps from it
+at SS (release run of commit ``08025f1``). Every minimum delay
 is 0 ps.
 
 .. list-table::
@@ -280,8 +281,8 @@ Current
 ~~~~~~~
 
 The mean current of each rail is the top's recorded power divided by the
-typical supply. The power is 545.7 mW at TT with the activity of the top
-bench's sustained workload (release run of commit ``827f408``), and the
+typical supply. The power is 545.5 mW at TT with the activity of the top
+bench's sustained workload (release run of commit ``08025f1``), and the
 kit's TT Liberty gives a nominal supply of 0.7 V.
 
 .. list-table::
@@ -319,20 +320,20 @@ top.
    * - each engine
      - 1%
      - 7 mV
-     - 0.64% and 0.56%
-     - engine sign-off, release run of commit ``827f408``
+     - 0.77% and 0.78%
+     - engine sign-off, release run of commit ``08025f1``
    * - top
      - 2%
      - 14 mV
      - 1.59% and 1.44%
-     - ``make top-ir``, release run of commit ``827f408``
+     - ``make top-ir``, release run of commit ``08025f1``
 
 The top's drop item in sign-off is open, and its row in ``signoff/pending``
 gives a reason that starts with "tool:". Sign-off's solver draws each
 engine's whole current from every M6 supply pin at the engine's centre line,
 so it counts the drop along the engine's own M6 wires, which belongs to the
 engine's 1%, in the top's 2%. On the same layout it reads 5.21% on ``VDD``
-and 6.27% on ``VSS``. The top's own check, ``make top-ir``, stands in for it.
+and 6.26% on ``VSS``. The top's own check, ``make top-ir``, stands in for it.
 It solves the final layout from the same bump points, with each engine's
 current on its own supply pins, and fails above 2%.
 
@@ -524,7 +525,7 @@ Every timing figure through an SRAM is therefore an estimate, and DRC and LVS
 do not see inside the macros.
 
 The engine's power (67.5 mW, engine sign-off in the release run of commit
-``827f408``) and the
+``08025f1``) and the
 top's rest on the same typical SRAM views and on the activity of the
 workload bench. They and the currents above are estimates.
 

@@ -308,7 +308,10 @@ hand-off views are written per mode from that mode's constraints, so a
 functional view has no arc on ``scan_in`` or ``scan_en`` and a shift view
 none on the functional inputs. The top's clock-tree stage balances the engine
 columns against the engines' mean register arrival at a 20 ps edge, which the
-arcs file of each corner gives beside the view.
+arcs file of each corner gives beside the view. The top's layout stages read
+budget views beside them (``views/budget/``), whose arcs are held to the
+engine's port budgets ("Engine port budgets", "Second round"); its sign-off,
+flat timing and ``make views-compare`` read the measured views.
 
 ``make views-compare`` holds every view against its level's own timing, at
 the table indexes and between them, port by port, with the same conventions.
@@ -940,10 +943,34 @@ The second round closes the gap at that cause, for every signal alike:
   own paths take the new maximum with room to spare (``in_last`` up to
   704.3 ps against 565 ps, the least room 38.9 ps on ``out_ready``), while
   shortening the top's side would mean buffering and moving registers on
-  spine lines of 270 to 400 um. The time of a port therefore goes to the
+  lines across the spine (270 um for ``in_last``). The time of a port therefore goes to the
   level that has the distance. The minima are derived again as well, and
   some rise (``cfg_force_raw`` from 50 to 70 ps, ``out_*`` from -30 to
   -15 ps), which the engine's hold repair covers.
+  For the three that had failed:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Signal
+       - Choice
+       - Reason
+     * - ``in_last``
+       - derived again, 425 to 565 ps
+       - behind the pin the engine needs about 130 ps (704.3 ps of room at
+         the period); the top's line from the dispatch in the west strip to
+         engines 0, 1, 4 and 5 is 270 um long
+     * - ``stat_raw``
+       - derived again, 420 to 505 ps
+       - the flag leaves an engine register through two cells (651.9 ps of
+         room); the top's side runs to the counters and through their adder
+     * - ``in_ready``
+       - derived again, 345 to 400 ps
+       - the flag leaves a register (545.4 ps of room); the spine to the east
+         slice register that takes it is 276.1 ps at SS
+
+  Every other signal was derived again by the same rule, so that all
+  budgets come from one top, and each keeps its allowance.
 - The top's layout flow times the engines with budget views
   (``build/xpress_engine/views/budget/``, written by ``flow/view_liberty.py
   --budgets``): the measured view with each arc held to the port's budget.

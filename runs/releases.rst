@@ -37,3 +37,14 @@ Each later commit that records such a run changes records and documents only.
      - the top's drop row ("tool:"); the engine's budget check on three
        maximums that the re-closed top exceeds (``engine-budgets`` in
        ``signoff/pending``)
+   * - 1.2
+     - ``08025f1``
+     - :doc:`r15_budget_round_release`
+     - engine port budgets derived by a make target into generated files and
+       checked apart; the top's layout closed against budget views of the
+       engine, so that ``make engine-budgets`` passes on every port (11.4 ps
+       left at least); the engine signed off again (SIGNOFF PASS, also under
+       ``--release``); top setup +37.2 ps and hold +9.0 ps at sign-off, flat
+       setup +30.7 ps and hold +11.2 ps; view manifests without ``-dirty``
+     - the top's drop row ("tool:"); the scan ports' shift maxima held by the
+       check alone

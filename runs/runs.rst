@@ -219,3 +219,43 @@ in the file named in the first column.
      - 0
      - 0 (router, deck, LVS)
      - 198,150 die, 545.7 mW
+   * - :doc:`r15_budget_round_release` (1.1 budgets, 1.1 top)
+     - 827f408 build
+     - flat
+     - make engine-budgets with the 1.1 budgets, fails on 3 maximums
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - in_last 89.6 ps looser
+   * - :doc:`r15_budget_round_release` (top, budget views, first)
+     - eb464e0 + 9726a12
+     - top
+     - sign-off slack and clocks; engine-budgets passes
+     - +49.4
+     - 0
+     - +6.1
+     - 0
+     - 0 (router)
+     - hold under the 8 ps aim; flat hold +7.9
+   * - :doc:`r15_budget_round_release` (release, engine)
+     - 08025f1
+     - engine
+     - make signoff from a clean checkout, SIGNOFF PASS; PASS with --release
+     - +59.6
+     - 0
+     - +9.4
+     - 0
+     - 0 (router, deck, LVS)
+     - 19,148 die, 67.5 mW
+   * - :doc:`r15_budget_round_release` (release, top)
+     - 08025f1
+     - top
+     - make signoff from a clean checkout, SIGNOFF OPEN (drop, "tool:"); engine-budgets passes
+     - +37.2
+     - 0
+     - +9.0
+     - 0
+     - 0 (router, deck, LVS)
+     - 198,150 die, 545.5 mW

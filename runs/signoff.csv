@@ -1,29 +1,29 @@
 name,figure,value
 xpress_engine,bench_build_cycles,1605
 xpress_engine,bench_page_cycles,8060
-xpress_engine,cell_area_um2,4213.72
+xpress_engine,cell_area_um2,4206.2
 xpress_engine,core_area_um2,14407.6
 xpress_engine,die_area_um2,19147.6
 xpress_engine,excepted_endpoints,0
 xpress_engine,exceptions,2
-xpress_engine,hold_slack_ns,0.010609
+xpress_engine,hold_slack_ns,0.009395
 xpress_engine,period_ns,0.909
-xpress_engine,power_mw,67.5474
-xpress_engine,setup_slack_ns,0.032916
-xpress_engine,synth_cells,26615
+xpress_engine,power_mw,67.5448
+xpress_engine,setup_slack_ns,0.0596
+xpress_engine,synth_cells,26653
 xpress_engine,timed_endpoints,26922
-xpress_engine,wire_length_um,208946
+xpress_engine,wire_length_um,209645
 xpress_top,bench_bytes_per_kcycle,4083
-xpress_top,cell_area_um2,1550.64
+xpress_top,cell_area_um2,1469.72
 xpress_top,core_area_um2,196086
 xpress_top,die_area_um2,198154
 xpress_top,excepted_endpoints,80
 xpress_top,exceptions,12
-xpress_top,hold_slack_ns,0.009044
+xpress_top,hold_slack_ns,0.009004
 xpress_top,max_delays_ns,12.727
 xpress_top,period_ns,0.909
-xpress_top,power_mw,545.686
-xpress_top,setup_slack_ns,0.047335
+xpress_top,power_mw,545.504
+xpress_top,setup_slack_ns,0.037156
 xpress_top,synth_cells,6056
 xpress_top,timed_endpoints,9092
-xpress_top,wire_length_um,550393
+xpress_top,wire_length_um,550519

@@ -17,7 +17,7 @@ The picture is the routed engine, 147.744 x 129.6 um. The routed top,
 658.8 x 300.78 um, is in [doc/images/xpress_top.png](doc/images/xpress_top.png)
 and its global-route congestion in
 [doc/images/xpress_top_congestion.png](doc/images/xpress_top_congestion.png)
-(all three from the release run of commit `827f408`: `make engine-final-picture`,
+(all three from the release run of commit `08025f1`: `make engine-final-picture`,
 `make top-final-picture` and the congestion picture of `make top-route`,
 scaled to 480 and 1,400 pixels). In the congestion picture the
 engines show as full, since their abstract closes M1 to M5 and two of every
@@ -25,14 +25,14 @@ three M6 tracks to the top.
 
 ## State
 
-**Release 1.1 is commit `827f408`. The engine is signed off; the top is not
-signed off.** Both levels were rebuilt from a clean checkout of `827f408` with
+**Release 1.2 is commit `08025f1`. The engine is signed off; the top is not
+signed off.** Both levels were rebuilt from a clean checkout of `08025f1` with
 an empty build folder by `make signoff`, which ran the sign-off command whole
 on each level and every check of the project's own on the same layout
-([runs/r14_measured_views_release.rst](runs/r14_measured_views_release.rst)).
+([runs/r15_budget_round_release.rst](runs/r15_budget_round_release.rst)).
 Every figure below comes from that run unless its row names another. Releases
 and what each closed are listed in [runs/releases.rst](runs/releases.rst);
-release 1.0 is commit `dd090ea`.
+release 1.1 is commit `827f408` and 1.0 is commit `dd090ea`.
 
 - The engine gives SIGNOFF PASS (28 checks), and SIGNOFF PASS under the release
   bars (`signoff run --release`, 29 checks)
@@ -40,75 +40,81 @@ release 1.0 is commit `dd090ea`.
 - The top ends SIGNOFF OPEN: 28 checks pass, DRC, LVS and timing among them,
   and one stays open, the static drop
   ([signoff/reports/xpress_top.txt](signoff/reports/xpress_top.txt)), so the
-  top is not signed off. Sign-off reads the drop at 5.21% on VDD and 6.27% on
+  top is not signed off. Sign-off reads the drop at 5.21% on VDD and 6.26% on
   VSS against the top's 2%, with a model that draws each engine's whole
-  current at the engine's centre line. The row in `signoff/pending` starts
-  with "tool:", and the top's own drop check (`make top-ir`) stands in: 1.59%
-  on VDD and 1.44% on VSS with each engine's current spread over its supply
-  pins ([doc/physical.rst](doc/physical.rst)).
+  current at the engine's centre line; the installed sign-off 1.6d reads the
+  same. The row in `signoff/pending` starts with "tool:", and the top's own
+  drop check (`make top-ir`) stands in: 1.59% on VDD and 1.44% on VSS with
+  each engine's current spread over its supply pins
+  ([doc/physical.rst](doc/physical.rst)).
+- The engine's port budgets are derived from the top's flat paths by a make
+  target into generated files that the engine's constraints read, and the
+  top's layout flow reads budget views of the engine that carry them, so the
+  top keeps its side of every port within its budget. `make engine-budgets`
+  passes, with 11.4 ps left at least; on the 1.1 top the 1.1 budgets fail it
+  on three maximums ([doc/physical.rst](doc/physical.rst), "Engine port
+  budgets").
 - The engine's timing views, and the hand-off views of both levels, carry arcs
   measured on each level's extracted layout, and `make views-compare` holds
-  every view against its level's own timing. The views of 1.0 failed that
-  check; the router's model writer is described in
+  every view against its level's own timing; all 15 pass. The views are
+  written before sign-off, so their manifests name the release commit as
+  checked out. The router's model writer is described in
   [tools/README.rst](tools/README.rst).
-- The engine's port budgets are derived from the top's paths
-  ([doc/physical.rst](doc/physical.rst), "Engine port budgets"). The top,
-  re-closed on them, takes longer paths on three maximums than the budgets
-  allow, so `make engine-budgets` stays open in `signoff/pending`, while flat
-  timing of the real netlists passes in both modes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Engine setup at SS, 0.909 ns, 5% OCV | slack >= 0 | +32.9 ps (against the derived port budgets) | engine sign-off, SIGNOFF PASS |
-| Engine hold at FF | slack >= 0 | +10.6 ps | same |
-| Engine static IR drop | 1% (the engine's share of 3%) | 0.64% VDD, 0.56% VSS | same |
+| Engine setup at SS, 0.909 ns, 5% OCV | slack >= 0 | +59.6 ps (against the port budgets of 1.2) | engine sign-off, SIGNOFF PASS |
+| Engine hold at FF | slack >= 0 | +9.4 ps | same |
+| Engine static IR drop | 1% (the engine's share of 3%) | 0.77% VDD, 0.78% VSS | same |
 | Engine DRC, LVS, router rules | none | clean (DRC on 39 of 195 windows) | same |
 | Engine outline | 19,150 um2 | 19,148 um2 (147.744 x 129.6 um) | same, `goals` |
-| Engine cells at synthesis (planned 24,000) | 72,000 (1.5 x 48,000) | 26,615 | same, `size` |
+| Engine cells at synthesis (planned 24,000) | 72,000 (1.5 x 48,000) | 26,653 | same, `size` |
 | Engine power at TT, workload | recorded | 67.5 mW | same, `power` |
 | Engine bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 29 of 30 and 18 of 20 | same |
-| Top setup at SS, 5% OCV | slack >= 0 (+20 ps aimed at) | +47.3 ps (a page input port against its 360 ps budget; 1.0: +2.1 ps) | top sign-off, SIGNOFF OPEN |
-| Top hold at FF | slack >= 0 (+8 ps aimed at) | +9.0 ps (1.0: +11.1 ps) | same |
-| Top port skew, clock slew | 5% of the period, 60 ps | met (worst port register 12.3 ps from the mean) | same, `clocks` |
+| Top setup at SS, 5% OCV | slack >= 0 (+20 ps aimed at) | +37.2 ps (`s_axis_tvalid` into the dispatch, against its 360 ps budget; 1.1: +47.3 ps) | top sign-off, SIGNOFF OPEN |
+| Top hold at FF | slack >= 0 (+8 ps aimed at) | +9.0 ps (1.1: +9.0 ps) | same |
+| Top port skew, clock slew | 5% of the period, 60 ps | met (worst functional port register 13.8 ps from the mean) | same, `clocks` |
 | Top router violations, DRC, LVS | none | 0; DRC clean on 410 of 2,046 windows; LVS clean | same |
 | Top outline | 198,160 um2 | 198,150 um2 (658.8 x 300.78 um) | same, `goals` |
 | Top bench, coverage, mutants, netlist simulation | as the engine's | pass; 30 of 30 and 19 of 20; 18 of 18 | same |
-| Top static IR drop | 2% (the top's share) | sign-off 5.21% VDD, 6.27% VSS (open, "tool:"); own check 1.59% VDD, 1.44% VSS | top sign-off; `make top-ir` |
-| Drop from bump to engine rail | 3% | 2.23% VDD, 2.00% VSS (engine sign-off plus `make top-ir`) | both |
-| Top power at TT, workload | recorded | 545.7 mW (eight engines at 67.5 mW) | top sign-off, `power` |
-| Flat timing, top with engines, M6 coupling bounded | slack >= 0 (+20 ps setup, +8 ps hold aimed at) | setup +37.3 ps (SS), hold +10.4 ps (FF), ports included; both modes pass (1.0: +4.8 ps and +10.3 ps) | `make flat-timing` |
+| Top static IR drop | 2% (the top's share) | sign-off 5.21% VDD, 6.26% VSS (open, "tool:"); own check 1.59% VDD, 1.44% VSS | top sign-off; `make top-ir` |
+| Drop from bump to engine rail | 3% | 2.36% VDD, 2.22% VSS (engine sign-off plus `make top-ir`) | both |
+| Top power at TT, workload | recorded | 545.5 mW (eight engines at 67.5 mW) | top sign-off, `power` |
+| Flat timing, top with engines, M6 coupling bounded | slack >= 0 (+20 ps setup, +8 ps hold aimed at) | setup +30.7 ps (SS), hold +11.2 ps (FF), ports included; between registers +48.0 ps and +11.2 ps; both modes pass (1.1: +37.3 ps and +10.4 ps) | `make flat-timing` |
 | Scan shift | every chain | 4 engine chains, 36 top chains | `make engine-scan-shift`, `make top-scan-shift` |
 | Control outputs after reset, four-state | none unknown | pass (engine and top RTL, each reset alone; final engine netlist) | `make reset-fourstate` |
 | Instances outside the approved list | 0 | 0 (engine), 0 (top) | `make engine-cells-report`, `make top-cells-report`; reports in `signoff/reports/instances_*.txt` |
-| SLVT share of instances | under 35% | 1.6% (engine), 18.7% (top) | same |
+| SLVT share of instances | under 35% | 2.7% (engine), 26.8% (top) | same |
 | Engine floorplan and scan targets | as `scripts/check_floorplan.py` states | pass | `make engine-check-floorplan` |
 | Channels between engines | 12 um | 6 channels, none wider than 12.0 um | `make top-check-channels` |
 | Hand-off views | every view, read back | written and read back (both levels, modes `func` and `shift`, SS, TT, FF) | `make views`, `make views-readback` |
-| Timing views against each level's own timing | within the tolerances of *Physical design*, "Timing views" | all 15 views pass (the flow's engine views at SS, TT and FF, and each level's `func` and `shift` views at SS, TT and FF); the 1.0 views failed all six compared | `make views-compare` |
-| Engine constraints against the top's flat paths | never looser | open: the engine's own timing is looser than the top's flat path on `in_last` (89.6 ps), `stat_raw` (39.2 ps) and `in_ready` (11.0 ps) | `make engine-budgets` |
+| Timing views against each level's own timing | within the tolerances of *Physical design*, "Timing views" | all 15 views pass (the flow's engine views at SS, TT and FF, and each level's `func` and `shift` views at SS, TT and FF) | `make views-compare` |
+| Engine constraints against the top's flat paths | never looser | pass on every port; least margin 11.4 ps (`scan_en` maximum in shift mode), 34.7 ps in functional mode; 1.1: three maximums looser, by up to 89.6 ps | `make engine-budgets` |
 | Page turnaround, 2,048 tokens or fewer | 9,600 cycles | 8,060 | engine bench, sign-off `goals` |
 | Last token to code table | 3,072 cycles | 2,212 on the longest page of the engine bench (`bench_max_build_cycles`); 2,424 in the code builder's unit bench | engine bench, sign-off `goals`; *Specification*, "Cycle budget" |
 | Sustained throughput | 3,364 B/kcycle | 4,083 B/kcycle | top bench `+test=workload`, sign-off `goals` |
-| Landing checks (CI) | all pass | 10 passed, 0 failed (commit `827f408`; the later commit changes records and documents only) | `.ci/run` in a fresh clone with an empty HOME |
+| Landing checks (CI) | all pass | 10 passed, 0 failed (commit `08025f1`; the later commit changes records and documents only) | `.ci/run` in a fresh clone with an empty HOME |
 
 ### Size against the plan
 
 The plan estimated about 24,000 cells per engine and 12,000 at the top, about
-204,000 in all. Synthesis gave 26,615 cells per engine, since registers are
+204,000 in all. Synthesis gave 26,653 cells per engine, since registers are
 kept for the equivalence check, and 6,056 at the top. The scan swap adds no
 cell, but repair after synthesis does: port buffers, timing repair, hold
-buffers and the clock tree brought each engine to 30,424 placed logic cells
-and the top to 11,296. With eight engines that is about 255,000 placed cells,
+buffers and the clock tree brought each engine to 30,364 placed logic cells
+and the top to 12,189. With eight engines that is about 255,000 placed cells,
 25% over the plan, with fill and tap cells aside.
 
 ### Open items
 
 - `xpress_top:ir` ("tool:"), as above. The engine's abstract, pins and grid are
   left as the engine needs them.
-- `engine-budgets`: the budgets were derived from the 1.0 top, and the top
-  re-closed on them takes longer paths on `in_last`, `stat_raw` and
-  `in_ready` than their maximums, by up to 89.6 ps (runs r14). Deriving them
-  again changes the engine and then the top once more.
+- The top's layout flow holds the engine's port budgets in functional mode
+  only; the scan ports' shift maxima are held by `make engine-budgets` alone,
+  with 11.4 ps left on `scan_en`.
+- The top's hold cells on the page data inputs also lie on the `s_axis_tvalid`
+  setup path, which bounds flat setup at +30.7 ps and the top's sign-off setup
+  at +37.2 ps (runs r15).
 - One top mutation survivor (code builder `reset_held`) has no port-visible
   effect ([tb/README.rst](tb/README.rst)).
 - DRC at sign-off runs on a sample of windows (410 of 2,046 at the top, 39 of
@@ -153,7 +159,8 @@ which the project requires and does not ship.
 | `make top-gds` | top clock trees, routing, timing ECO, fill and GDS |
 | `make top-ir` | the top's own static drop check on the final layout |
 | `make flat-timing` | flat timing of the top with every engine |
-| `make engine-budgets` | the engine's port budgets measured from the top's flat paths, and the engine's constraints held against them |
+| `make engine-budgets` | the top's flat paths at every engine port held against the engine's committed port budgets |
+| `make engine-budgets-derive BUDGET_SOURCE=...` | the engine's port budgets derived again from the top's flat paths into `constraints/xpress_engine.budgets.tcl` and `signoff/xpress_engine.budgets.toml` (by hand, after a change of the top) |
 | `make engine-cells-report`, `make top-cells-report` | instance reports by cell and Vt of the final layouts, failing on any cell outside the approved list |
 | `make views`, `make views-readback` | the hand-off views of both levels in `build/views/`, and their read-back in the timer and the layout viewer ([doc/integration.rst](doc/integration.rst)) |
 | `make views-compare` | every timing view held against its level's own timing on the extracted layout |
