@@ -111,6 +111,14 @@ and the 1.1 release build, the new check fails as the old one did
       fault: func stat_raw max: the engine's own timing is looser than the flat path by 39.2 ps
     ENGINE BUDGETS FAIL: 3 faults, report ...
 
+On the release build of 1.2, a scratch copy of the functional constraints
+with the ``in_data`` maximum written as 600 ps instead of the budget made the
+check fail on that port alone (``fault: func in_data max: the constraints give
+600.0 to 600.0 ps, the committed budget 620 ps``, exit status 2 from make).
+The derivation's guard was run once with the maximum allowance raised to
+300 ps in a Python session: it stopped on every maximum past the engine's
+room (``in_data``: 810 ps against 684.2 ps) and wrote no budgets file.
+
 What failed on the way
 ----------------------
 
