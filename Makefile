@@ -99,7 +99,7 @@ engine-place: $(ENGINE)/place.odb
 $(ENGINE)/floorplan.stamp: FORCE $(ENGINE)/synth/xpress_engine.v
 	$(call stamp,$(ENGINE)/synth/xpress_engine.v flow/xpress_engine/floorplan.tcl $(ENGINE_FLOW))
 $(ENGINE)/pdn.stamp: FORCE $(ENGINE)/floorplan.odb
-	$(call stamp,$(ENGINE)/floorplan.odb flow/xpress_engine/pdn.tcl $(ENGINE_FLOW))
+	$(call stamp,$(ENGINE)/floorplan.odb flow/xpress_engine/pdn.tcl flow/xpress_engine/supply_pins.tcl $(ENGINE_FLOW))
 $(ENGINE)/scan.stamp: FORCE $(ENGINE)/pdn.odb
 	$(call stamp,$(ENGINE)/pdn.odb flow/xpress_engine/scan.tcl $(ENGINE_FLOW))
 $(ENGINE)/place.stamp: FORCE $(ENGINE)/scan.odb

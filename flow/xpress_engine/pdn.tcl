@@ -92,5 +92,10 @@ foreach {net_name residue} {VDD 2 VSS 0} {
 }
 puts "M6 supply wires: $wires, with $vias vias to the M5 straps"
 
+# Publish each wire's pin as a row of shapes, one for each VIA56, so that a drop
+# analysis of the top takes the engine's current where it enters the engine's grid
+source [file dirname [info script]]/supply_pins.tcl
+split_supply_pins $block
+
 flow_check_grid -floorplanning
 flow_save pdn

@@ -25,7 +25,9 @@ foreach inst [get_cells u_engine_*] {
 puts "engine power: $engine_mw mW each"
 report_power -corner ss > $reports/power_ss.txt
 
-# Solve each rail from the modelled bumps, and read the worst drop from the report
+# Solve each rail from the modelled bumps, and read the worst drop from the report. The
+# current file of each rail shows where the engines' current enters them
+# (scripts/ir_currents.py).
 set_pdnsim_net_voltage -net VDD -voltage $supply -corner ss
 set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner ss
 set faults {}
@@ -34,7 +36,7 @@ foreach net_name {VDD VSS} {
     set log $reports/drop_$net_name.txt
     sta::redirect_file_begin $log
     analyze_power_grid -net $net_name -corner ss -vsrc $build_dir/bumps_$net_name.vsrc \
-        -voltage_file $reports/voltage_$net_name.csv
+        -voltage_file $reports/voltage_$net_name.csv -enable_em -em_outfile $reports/current_$net_name.csv
     sta::redirect_file_end
     set handle [open $log]
     set text [read $handle]
