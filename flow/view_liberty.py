@@ -109,16 +109,45 @@ def read_budgets(path, mode):
     return budgets
 
 
-def bound_arcs(arcs, budgets, skip_max, uncertainty, derate):
+def bound_arcs(arcs, budgets, skip_max, uncertainty, derate, budget_load):
     """Hold each arc to the port's budget, so that a level timed with the view keeps its side
     of every port within the budget: the late clock-to-output no earlier, and the early one
     no later, than the budget lets the block drive the port; setup and hold no smaller than
     the budget lets the data arrive. Budgets count from the block's mean clock arrival
     (mean, for each clock transition), and the level applies its own uncertainty and derates
-    to these arcs again, so the bounds take them out."""
+    to these arcs again, so the bounds take them out.
+
+    An output's budget holds at the load that the block's own constraints put on it
+    (budget_load). Each row of a clock-to-output table moves as a whole, by what brings
+    its delay at that load to the bound, so the table keeps its slope over the load: the
+    using level's timer then still sees the block's drive, and the wire and load beyond
+    the budgeted one cost that level's side. A table cut off flat at the bound would make
+    the output an ideal driver, whose long wires the timer then reads with no slew
+    degradation."""
     setup_u, hold_u = uncertainty
     early, late = derate
     counts = {"bounded": 0, "raised": 0}
+    loads = arcs["loads"]
+    if not loads[0] <= budget_load <= loads[-1]:
+        sys.exit(f"view: budget load {budget_load} fF lies outside the load axis {loads}")
+
+    def at_load(row):
+        for index in range(len(loads) - 1):
+            low, high = loads[index], loads[index + 1]
+            if low <= budget_load <= high:
+                share = (budget_load - low) / (high - low)
+                return row[index] + share * (row[index + 1] - row[index])
+        return row[-1]
+
+    def shift(rows, limits, pick):
+        changed = 0
+        out = []
+        for row, limit in zip(rows, limits):
+            offset = pick(0.0, limit - at_load(row))
+            new = [value + offset for value in row]
+            changed += sum(1 for a, b in zip(row, new) if abs(a - b) > 1e-9)
+            out.append(new)
+        return out, changed
 
     def signal(port):
         return re.sub(r"\[\d+\]$", "", port)
@@ -151,7 +180,9 @@ def bound_arcs(arcs, budgets, skip_max, uncertainty, derate):
                     rows = arc[f"{kind}_{edge}"]
                     if rows is None or all(value is None for row in rows for value in row):
                         continue
-                    arc[f"{kind}_{edge}"], changed = bound(rows, limits, pick)
+                    if any(value is None for row in rows for value in row):
+                        sys.exit(f"view: {port} has a {kind}_{edge} table with gaps")
+                    arc[f"{kind}_{edge}"], changed = shift(rows, limits, pick)
                     counts["raised"] += changed
                 counts["bounded"] += 1
     for port, entries in arcs["inputs"].items():
@@ -187,6 +218,12 @@ def main():
     parser.add_argument("--budgets", help="port budgets (Tcl); the view then binds the level that uses it to them")
     parser.add_argument("--budget-mode", default="func")
     parser.add_argument("--skip-max", nargs="*", default=[], help="signals whose maxima are not bound")
+    parser.add_argument("--budget-load", type=float,
+                        help="load on each output in the block's own constraints, fF; the outputs' budgets hold there")
+    parser.add_argument("--shift-maxima", nargs="*", default=[],
+                        help="input signals whose shift-mode maxima are bound as well, in the frame of the budget mode")
+    parser.add_argument("--shift-offset", type=float,
+                        help="the using level's shift-mode input delay of those signals less its budget-mode one, ps")
     parser.add_argument("--uncertainty", nargs=2, type=float, metavar=("SETUP", "HOLD"),
                         help="the using level's clock uncertainty, ps")
     parser.add_argument("--derate", nargs=2, type=float, metavar=("EARLY", "LATE"),
@@ -202,7 +239,31 @@ def main():
         if not args.uncertainty or not args.derate:
             sys.exit("view: --budgets needs --uncertainty and --derate")
         budgets = read_budgets(args.budgets, args.budget_mode)
-        bounded = bound_arcs(arcs, budgets, set(args.skip_max), args.uncertainty, args.derate)
+        # A shift maximum binds the using level's own delay from its port to the block's
+        # pin, which is the same path in both modes: moved by the difference of the port's
+        # input delays, it binds that path in the budget mode's timing as well. It takes
+        # the place of the budget mode's maximum, which the using level does not time
+        # where its functional mode holds the signal constant (scan enable).
+        if args.shift_maxima:
+            if args.shift_offset is None:
+                sys.exit("view: --shift-maxima needs --shift-offset")
+            shift = read_budgets(args.budgets, "shift")
+            for name in args.shift_maxima:
+                if (name, "max") not in shift:
+                    sys.exit(f"view: {args.budgets} has no shift maximum of {name}")
+                if name not in arcs["inputs"] and not any(re.sub(r"\[\d+\]$", "", port) == name for port in arcs["inputs"]):
+                    sys.exit(f"view: {name} is no input of {args.arcs}")
+                planned = budgets.get((name, "max"))
+                budgets[(name, "max")] = shift[(name, "max")] - args.shift_offset
+                if planned is not None:
+                    print(f"view: {name} maximum of mode {args.budget_mode}, {planned:g} ps, replaced")
+                print(f"view: {name} maximum of mode shift, {shift[(name, 'max')]:g} ps, bound as "
+                      f"{budgets[(name, 'max')]:g} ps in mode {args.budget_mode}")
+                if name in args.skip_max:
+                    sys.exit(f"view: {name} is both in --skip-max and --shift-maxima")
+        if args.budget_load is None:
+            sys.exit("view: --budgets needs --budget-load")
+        bounded = bound_arcs(arcs, budgets, set(args.skip_max), args.uncertainty, args.derate, args.budget_load)
 
     # Drop the model's own header comments, which speak of its arcs, then rename the
     # library and add the templates of the measured grids
