@@ -261,6 +261,29 @@ pins.
      - x = 2.16 + 8.64 k
      - 76 of each
 
+The engine's supply pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's abstract (``build/views/xpress_engine/xpress_engine.lef``) gives
+``VDD`` and ``VSS`` on M6 only, as the engine's 112 supply wires, one track
+(0.032 um) wide across the whole engine: ``VDD`` on track 2 + 36 j and ``VSS``
+on track 3 + 36 j, counted from the south edge, a pair every 2.304 um. Each
+wire is published as a row of abutting pin shapes, one for each VIA56 that
+joins it to the engine's M5 straps, 2,106 shapes of ``VDD`` and 2,154 of
+``VSS`` in all; each shape is a separate port of the pin, and the shapes of a
+wire are one piece of metal. A shape marks where the engine's current enters
+its grid, so a drop analysis that takes a pin shape's current at one point
+takes it near a via. Feed every wire along the engine's full width, not at
+its ends: the top drops M7 straps of 0.16 um every 2.16 um for each net onto
+the wires with one V6 cut at each crossing (``via6_7`` with a cut pitch of
+0.34 um across and 0.08 um along, as the rule deck asks), about 3,800 cuts
+for each net and engine, and the engine's 1% share of the drop holds only so.
+Where an M7 strap crosses the border of two shapes, the grid generator fits
+the via to one of them, so about 2,100 of the top's V6 vias are narrower than
+the strap (0.08 to 0.152 um); their cut is the same. Every third M6 track
+(index 1 modulo 3) is open for your wires over the engine; the rest of M6 is
+pin or obstruction.
+
 Bumps
 ~~~~~
 

@@ -131,7 +131,19 @@ An M6 strap of the next width in the kit's table (0.16 um) needs 0.072 um of
 spacing and would cover reserved tracks, so the supply on M6 uses plain
 one-track wires on the two tracks above a reserved one. Each crossing with an
 M5 strap of the same net gets one VIA56. The first engine grid has 112 M6
-wires and 4,136 such vias.
+wires and 4,136 such vias; the final one has 4,260.
+
+Each M6 wire is published as a row of pin shapes along its metal, one for
+each VIA56 under it, from the midpoint to the via before it to the midpoint
+to the via after it (``flow/xpress_engine/supply_pins.tcl``): 4,260 abutting
+shapes, 2,106 of VDD and 2,154 of VSS, that cover exactly the 112 wires. The
+shapes say where the engine's current enters its grid. Over the SRAM columns
+they are 2.4 um long, where the macros' M5 straps stand, and 5.4 um over the
+logic. Up to release 1.2 each wire was one shape across the engine, and a
+solver that takes a pin shape's current at one point took every engine's
+whole current at its centre line (runs r12, r16). Wires, vias and tracks did
+not change with the shapes: the engine's final DEF of release 1.3 differs
+from that of 1.2 in its pins only.
 
 The static drop of 3% per rail is shared out as 1% inside the engine and 2% at
 the top, since the two add. The engine's 1% is 7 mV of the 0.7 V typical
@@ -982,7 +994,10 @@ The second round closes the gap at that cause, for every signal alike:
   each divided by the top's derate, which the top applies again. The top's
   placement, repair and ECO then keep each path within its budget, where
   before they kept it only within the engine's real needs. Its sign-off and
-  flat timing still read the measured views.
+  flat timing still read the measured views. Since release 1.3 a
+  clock-to-output row moves as a whole by what brings its delay at the
+  engine's own output load (6 fF) to the bound, and the scan enable's shift
+  maximum is held too ("Budget views in release 1.3" below).
 
 The engine was built again on the new budgets, its views written again, and
 the top closed on their budget views. ``in_last`` from the dispatch now leaves
@@ -1305,6 +1320,39 @@ the budgets were derived from one top and the top built on them keeps within
 each with room, so the engine's constraints bound the top's paths again.
 Deriving once more from the 1.2 top would tighten several maxima (``in_last``
 to 495 ps) and change the engine again; it is not done, since nothing binds.
+
+Budget views in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes to ``flow/view_liberty.py`` came with the first top built on the
+engine's new supply pins (runs r16); the budgets themselves did not change.
+
+- Drive. In 1.2 each clock-to-output table was cut off at the bound point by
+  point: the late arc of ``out_data[121]`` at SS was flat from 1 to 48 fF,
+  and its early arc flat at every load. A flat table makes the output an
+  ideal driver to the top's timer: at the far end of
+  ``u_engine_4/out_data[121]``, about 120 um of wire to a
+  gate at the west edge, it read 266 ps of slew where the measured view gives
+  452 ps, repair left the wire alone, and sign-off failed the 320 ps slew
+  limit there and on ``u_engine_7/out_user[5]`` (0.406 and 0.339 ns at SS).
+  Each row of the table now moves as a whole, by what brings its delay at the
+  engine's own load of 6 fF (``set_load`` in the engine's constraints) to the
+  bound, so the table keeps the engine's drive. The budget holds at 6 fF, as
+  the engine's own timing assumed it, and load and wire beyond that cost the
+  top's side, as in flat timing. The rebuilt top passed the slew limit.
+- The scan enable's shift maximum. The top's functional timing leaves
+  ``scan_en`` switching in the layout flow and runs over the same path from
+  the port to each engine's pin as shift mode, with an input delay of 50 ps
+  against 4,000 ps. The budget views therefore bind the shift maximum of
+  4,380 ps as 430 ps in functional mode, in place of the planned functional
+  share of 364 ps, which the top never times since its functional mode holds
+  ``scan_en`` at 0. The top's path then fell from 4,368.6 to 4,319.2 ps, and
+  ``make engine-budgets`` leaves 60.8 ps on it (11.4 ps in 1.2). The scan
+  inputs and outputs stay out of the top's functional setup timing, so their
+  shift maxima (77.3 and 114.9 ps left) are held by ``make engine-budgets``
+  alone: each is a chain link of ``scan_in`` from the top's port or a flop,
+  or of ``scan_out`` to a flop or port, within a 10 ns period that
+  leaves 4,000 ps to the tester at each port.
 
 Deriving and checking
 ~~~~~~~~~~~~~~~~~~~~~

@@ -41,6 +41,9 @@ def main():
     parser.add_argument("--size", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
                         help="the engine's outline in um")
     parser.add_argument("--parts", type=int, default=6)
+    parser.add_argument("--voltage", help="voltage file of the same net: each engine's drop is printed too")
+    parser.add_argument("--supply", type=float, default=0.7, help="supply of a power net, V")
+    parser.add_argument("--ground", action="store_true", help="the net is a ground net: drop is the voltage itself")
     args = parser.parse_args()
 
     units, places = read_engines(args.def_path)
@@ -73,13 +76,27 @@ def main():
     if not rows:
         sys.exit(f"ir_currents: {args.current} holds no resistor")
 
-    print(f"current of the M6-to-M7 vias over each engine, mA, by {args.parts}th of its width from the west")
-    print(f"{'engine':12s} {'vias':>6s} {'total':>7s}  " + " ".join(f"{index + 1:>6d}" for index in range(args.parts)))
+    drops = {}
+    if args.voltage:
+        with open(args.voltage) as handle:
+            for row in csv.DictReader(handle):
+                if row.get("Instance") in boxes:
+                    volts = float(row["Voltage"])
+                    drops[row["Instance"]] = 1000 * (volts if args.ground else args.supply - volts)
+        missing = sorted(set(boxes) - set(drops))
+        if missing:
+            sys.exit(f"ir_currents: no voltage of {missing[0]} in {args.voltage}")
+
+    print(f"current of the M6-to-M7 vias over each engine, mA, by {args.parts}th of its width from the west"
+          + ("; drop at the engine's entry in the voltage file, mV" if drops else ""))
+    print(f"{'engine':12s} {'vias':>6s} {'total':>7s}  " + " ".join(f"{index + 1:>6d}" for index in range(args.parts))
+          + (f"  {'drop':>6s}" if drops else ""))
     for name in sorted(boxes):
         total = 1000 * sum(sums[name])
         if not vias[name]:
             sys.exit(f"ir_currents: no M6-to-M7 via over {name} in {args.current}")
-        print(f"{name:12s} {vias[name]:6d} {total:7.1f}  " + " ".join(f"{1000 * value:6.1f}" for value in sums[name]))
+        print(f"{name:12s} {vias[name]:6d} {total:7.1f}  " + " ".join(f"{1000 * value:6.1f}" for value in sums[name])
+              + (f"  {drops[name]:6.2f}" if drops else ""))
 
 
 if __name__ == "__main__":
