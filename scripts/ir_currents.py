@@ -9,6 +9,7 @@ show where a solver takes it: spread along the engine, or at a few points.
 """
 import argparse
 import csv
+import os
 import re
 import sys
 
@@ -37,7 +38,7 @@ def read_engines(def_path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="the top's final DEF")
-    parser.add_argument("--current", required=True, help="current file of one supply net")
+    parser.add_argument("--current", help="current file of one supply net")
     parser.add_argument("--size", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
                         help="the engine's outline in um")
     parser.add_argument("--parts", type=int, default=6)
@@ -52,13 +53,15 @@ def main():
     for name, (x, y, _orient) in places.items():
         boxes[name] = (x / units, y / units, x / units + width, y / units + height)
 
+    if not args.current and not args.voltage:
+        sys.exit("ir_currents: give --current, --voltage or both")
     sums = {name: [0.0] * args.parts for name in boxes}
     vias = {name: 0 for name in boxes}
     rows = 0
-    with open(args.current) as handle:
+    with open(args.current or os.devnull) as handle:
         reader = csv.reader(handle)
         header = next(reader, None)
-        if not header or len(header) != 7:
+        if args.current and (not header or len(header) != 7):
             sys.exit(f"ir_currents: {args.current} has no header of seven columns")
         for number, row in enumerate(reader, 2):
             if len(row) != 7:
@@ -73,7 +76,7 @@ def main():
                     sums[name][part] += current
                     vias[name] += 1
                     break
-    if not rows:
+    if args.current and not rows:
         sys.exit(f"ir_currents: {args.current} holds no resistor")
 
     drops = {}
@@ -87,6 +90,11 @@ def main():
         if missing:
             sys.exit(f"ir_currents: no voltage of {missing[0]} in {args.voltage}")
 
+    if not args.current:
+        print("drop at each engine's entry in the voltage file, mV")
+        for name in sorted(boxes):
+            print(f"{name:12s} {drops[name]:6.2f}")
+        return
     print(f"current of the M6-to-M7 vias over each engine, mA, by {args.parts}th of its width from the west"
           + ("; drop at the engine's entry in the voltage file, mV" if drops else ""))
     print(f"{'engine':12s} {'vias':>6s} {'total':>7s}  " + " ".join(f"{index + 1:>6d}" for index in range(args.parts))
