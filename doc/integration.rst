@@ -344,21 +344,22 @@ top.
      - 1%
      - 7 mV
      - 0.77% and 0.78%
-     - engine sign-off, release run of commit ``08025f1``
+     - engine sign-off, release run of commit ``75aa831``
    * - top
      - 2%
      - 14 mV
-     - 1.59% and 1.44%
-     - ``make top-ir``, release run of commit ``08025f1``
+     - 1.59% and 1.44% (own check); 0.68% and 0.71% (sign-off)
+     - ``make top-ir`` and top sign-off, release run of commit ``75aa831``
 
-The top's drop item in sign-off is open, and its row in ``signoff/pending``
-gives a reason that starts with "tool:". Sign-off's solver draws each
-engine's whole current from every M6 supply pin at the engine's centre line,
-so it counts the drop along the engine's own M6 wires, which belongs to the
-engine's 1%, in the top's 2%. On the same layout it reads 5.21% on ``VDD``
-and 6.26% on ``VSS``. The top's own check, ``make top-ir``, stands in for it.
-It solves the final layout from the same bump points, with each engine's
-current on its own supply pins, and fails above 2%.
+Both the top's sign-off and its own check, ``make top-ir``, solve the final
+layout from the same bump points with each engine at its recorded power, and
+both pass. Sign-off reads less than half the own check's figure, since its
+solver reads the M8 and M9 mesh at about a third of the drop that the own
+check and a hand estimate of the mesh give (*Physical design*, "Sign-off's
+drop check"). Take the own check's figures for your margins: the top's drop
+is worst at the die's east corners, beside engines 3 and 7, where the
+nearest bump of the net is farthest, and a hand estimate of the mesh alone
+puts it at up to 1.8% on ``VDD`` there.
 
 Scan
 ----

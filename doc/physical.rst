@@ -193,23 +193,52 @@ of the engine's own sign-off run, as ``--record`` wrote it to
 ``runs/signoff.csv`` (the workload's activity at TT), set on the engine
 instance. The solver takes an instance's current at the grid nodes of its
 supply pins, so each engine's current enters where the top's M7 straps cross
-the engine's M6 supply pins, along the whole engine. In the solver's wire
-currents, engine 5's 96.4 mA on VDD passed through 3,864 such vias, 15.1 to
-16.7 mA in each sixth of the engine's width (tools/README.rst). The top's own cells take
-their Liberty power with wires estimated from placement. The check fails above
-the top's 2%. It failed once, at 2.06% on VDD, on the coarser grid with M7
-straps every 4.32 um (runs r11), which is why the straps stand every 2.16 um.
-Its worst drop lies in the spine just east of the mouth, where the rails
-start.
+the engine's M6 supply pins, along the whole engine: 15 to 18 mA of each
+engine's 96.5 mA on VDD in each sixth of its width (``scripts/ir_currents.py``
+on the check's current file, ``build/xpress_top/ir/``). The top's own cells
+take their Liberty power at SS with default activity and wires estimated from
+placement (about 20 mW in all, against 5 mW at TT with the workload's activity
+in sign-off). The check fails above the top's 2%. It failed once, at 2.06% on
+VDD, on the coarser grid with M7 straps every 4.32 um (runs r11), which is
+why the straps stand every 2.16 um. Its worst drop lies at the engines of the
+east column, on VDD at engine 7 (south-east, 11.1 mV) and on VSS at engine 3
+(north-east, 10.1 mV), where the die's corners lie farthest from a bump of
+the net.
 
-Sign-off's drop check draws each engine's whole current from the point of
-every M6 supply pin at the engine's centre line, so its figure includes the
-drop along the engine's own M6 wires, which belongs to the engine's 1%. Its
-current file shows the current of each of an engine's M6 rails running along
-the rail to the centre line (run records r12 and r13). The top's own check
-stands in for it, and the item stays open with a reason that starts with
-"tool:". The engine's abstract, pins and grid are left as the engine needs
-them.
+Sign-off's drop check
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drop check runs OpenROAD's solver, which takes each pin shape's
+current at one point of the shape. Up to release 1.2 each of the engine's M6
+supply wires was one pin shape across the engine, so the check drew every
+engine's whole current at the engine's centre line and counted the drop
+along the engine's own M6 wires, which belongs to the engine's 1%, in the
+top's 2%: 5.21% on VDD and 6.26% on VSS, with a "tool:" row (run records
+r12 and r13). Since release 1.3 each wire is a row of pin shapes, one for
+each VIA56 ("Engine power grid"), and the check takes each engine's current
+near the vias. Its current file now shows each engine's 96.5 mA on VDD
+entering through all its M6-to-M7 vias, 7 to 27 mA a sixth, in a pattern
+that differs from engine to engine and was not traced further;
+in 1.2 it entered 23 to 73 mA in
+the two middle sixths and at most 2.7 mA in any other. The check passes, and
+the row is gone (runs r16).
+
+Sign-off's figure is lower than the own check's: 0.68% against 1.59% on VDD
+and 0.71% against 1.44% on VSS on the working build of release 1.3. The
+difference is not in how the engines' current enters. With the M8 and M9
+resistance set near zero in both, the two solvers agree on the engines within
+0.8 mV; with the kit's 0.401 ohm a square, OpenROAD's solver reads engine 7
+at 3.6 mV and the router's at 11.1 mV (``tools/README.rst``, "Drop
+estimate"). So the two differ in the M8 and M9 mesh, which OpenROAD meshes as
+several parallel lines of nodes across each wide strap. A hand estimate
+that smears the M7, M8 and M9 straps into one sheet and draws each engine's
+power evenly over its outline (``scripts/mesh_sheet.py``) reads 12.5 mV
+(1.79%) across the mesh on VDD, at the die's south-east corner beside engine
+7, and 11.1 mV (1.59%) on VSS at the north-east corner beside engine 3: the
+size and the places of the own check's worst drop. The project takes the own
+check's figure, and reads sign-off's pass as the right verdict with too low a
+figure: by the own check and by the estimate the top's drop lies at 1.4% to
+1.8%, within its 2% but with less room than sign-off shows.
 
 The two shares add per rail. The engine's sign-off and the top's own check
 together give the drop from a bump to an engine's rails, which the
@@ -224,17 +253,17 @@ specification holds to 3%:
      - Sum
      - Limit
    * - VDD
-     - 0.64%
+     - 0.77%
      - 1.59%
-     - 2.23%
+     - 2.36%
      - 3%
    * - VSS
-     - 0.56%
+     - 0.78%
      - 1.44%
-     - 2.00%
+     - 2.22%
      - 3%
 
-The figures are from the release run of commit ``dd090ea`` (runs r13).
+The figures are from the release run of commit ``75aa831`` (runs r16).
 
 Coupling across the reserved M6 tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

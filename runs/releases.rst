@@ -48,3 +48,17 @@ Each later commit that records such a run changes records and documents only.
        setup +30.7 ps and hold +11.2 ps; view manifests without ``-dirty``
      - the top's drop row ("tool:"); the scan ports' shift maxima held by the
        check alone
+   * - 1.3
+     - ``75aa831``
+     - :doc:`r16_top_drop_release`
+     - the top signed off (SIGNOFF PASS, also under ``--release``): the
+       engine's M6 supply wires published as rows of pin shapes, one for each
+       via, so that sign-off takes each engine's current where it enters, and
+       the drop row removed; the engine signed off on the new pins (also
+       under ``--release``); budget views that keep the engine's drive (the
+       top's slew on engine outputs) and hold the scan enable's shift maximum
+       (60.8 ps left, 11.4 in 1.2); top setup +39.6 ps and hold +10.1 ps at
+       sign-off, flat setup +35.6 ps and hold +11.2 ps
+     - sign-off's drop figure below the own check's (0.68% against 1.59% on
+       VDD), read as its mesh model; the shift maxima of ``scan_in`` and
+       ``scan_out`` held by the check alone

@@ -259,3 +259,53 @@ in the file named in the first column.
      - 0
      - 0 (router, deck, LVS)
      - 198,150 die, 545.5 mW
+   * - :doc:`r16_top_drop_release` (1.2 top, split-pin abstract)
+     - 08025f1 build + c8b376f abstract
+     - top
+     - sign-off ir alone; OpenROAD's solver and make top-ir on the same layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drop 0.65% / 0.72% (sign-off), 1.00% / 1.29% (OpenROAD), 1.59% / 1.44% (own)
+   * - :doc:`r16_top_drop_release` (top, new abstract, first)
+     - c8b376f with the scan-enable binding of af47c2a
+     - top
+     - sign-off up to electrical: slew fails on 2 engine outputs
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0 (router)
+     - flat budget-view tables read as ideal drivers
+   * - :doc:`r16_top_drop_release` (top, working build)
+     - af47c2a
+     - top
+     - whole sign-off; levels and record fail (engine run on an older GDS, engines at 0 W)
+     - +39.6
+     - 0
+     - +10.1
+     - 0
+     - 0 (router, deck, LVS)
+     - drop 0.68% / 0.71% with the engine run again
+   * - :doc:`r16_top_drop_release` (release, engine)
+     - 75aa831
+     - engine
+     - make signoff from a clean checkout, SIGNOFF PASS; PASS with --release
+     - +59.6
+     - 0
+     - +9.4
+     - 0
+     - 0 (router, deck, LVS)
+     - 19,148 die, 67.5 mW
+   * - :doc:`r16_top_drop_release` (release, top)
+     - 75aa831
+     - top
+     - make signoff from a clean checkout, SIGNOFF PASS; PASS with --release
+     - +39.6
+     - 0
+     - +10.1
+     - 0
+     - 0 (router, deck, LVS)
+     - 198,150 die, 545.7 mW; drop 0.68% / 0.71% (sign-off), 1.59% / 1.44% (own)

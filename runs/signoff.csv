@@ -14,16 +14,16 @@ xpress_engine,synth_cells,26653
 xpress_engine,timed_endpoints,26922
 xpress_engine,wire_length_um,209645
 xpress_top,bench_bytes_per_kcycle,4083
-xpress_top,cell_area_um2,1469.72
+xpress_top,cell_area_um2,1557.93
 xpress_top,core_area_um2,196086
 xpress_top,die_area_um2,198154
 xpress_top,excepted_endpoints,80
 xpress_top,exceptions,12
-xpress_top,hold_slack_ns,0.009004
+xpress_top,hold_slack_ns,0.010058
 xpress_top,max_delays_ns,12.727
 xpress_top,period_ns,0.909
-xpress_top,power_mw,545.504
-xpress_top,setup_slack_ns,0.037156
+xpress_top,power_mw,545.668
+xpress_top,setup_slack_ns,0.039554
 xpress_top,synth_cells,6056
 xpress_top,timed_endpoints,9092
-xpress_top,wire_length_um,550519
+xpress_top,wire_length_um,549309

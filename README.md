@@ -17,7 +17,7 @@ The picture is the routed engine, 147.744 x 129.6 um. The routed top,
 658.8 x 300.78 um, is in [doc/images/xpress_top.png](doc/images/xpress_top.png)
 and its global-route congestion in
 [doc/images/xpress_top_congestion.png](doc/images/xpress_top_congestion.png)
-(all three from the release run of commit `08025f1`: `make engine-final-picture`,
+(all three from the release run of commit `75aa831`: `make engine-final-picture`,
 `make top-final-picture` and the congestion picture of `make top-route`,
 scaled to 480 and 1,400 pixels). In the congestion picture the
 engines show as full, since their abstract closes M1 to M5 and two of every
@@ -25,75 +25,76 @@ three M6 tracks to the top.
 
 ## State
 
-**Release 1.2 is commit `08025f1`. The engine is signed off; the top is not
-signed off.** Both levels were rebuilt from a clean checkout of `08025f1` with
-an empty build folder by `make signoff`, which ran the sign-off command whole
-on each level and every check of the project's own on the same layout
-([runs/r15_budget_round_release.rst](runs/r15_budget_round_release.rst)).
-Every figure below comes from that run unless its row names another. Releases
-and what each closed are listed in [runs/releases.rst](runs/releases.rst);
-release 1.1 is commit `827f408` and 1.0 is commit `dd090ea`.
+**Release 1.3 is commit `75aa831`. Both levels are signed off.** Both were
+rebuilt from a clean checkout of `75aa831` with an empty build folder by
+`make signoff`, which ran the sign-off command whole on each level and every
+check of the project's own on the same layout
+([runs/r16_top_drop_release.rst](runs/r16_top_drop_release.rst)). Every
+figure below comes from that run unless its row names another. Releases and
+what each closed are listed in [runs/releases.rst](runs/releases.rst);
+release 1.2 is commit `08025f1`.
 
-- The engine gives SIGNOFF PASS (28 checks), and SIGNOFF PASS under the release
-  bars (`signoff run --release`, 29 checks)
+- The engine gives SIGNOFF PASS (28 checks), and SIGNOFF PASS under the
+  release bars (`signoff run --release`, 29 checks)
   ([signoff/reports/xpress_engine.txt](signoff/reports/xpress_engine.txt)).
-- The top ends SIGNOFF OPEN: 28 checks pass, DRC, LVS and timing among them,
-  and one stays open, the static drop
-  ([signoff/reports/xpress_top.txt](signoff/reports/xpress_top.txt)), so the
-  top is not signed off. Sign-off reads the drop at 5.21% on VDD and 6.26% on
-  VSS against the top's 2%, with a model that draws each engine's whole
-  current at the engine's centre line; the installed sign-off 1.6d reads the
-  same. The row in `signoff/pending` starts with "tool:", and the top's own
-  drop check (`make top-ir`) stands in: 1.59% on VDD and 1.44% on VSS with
-  each engine's current spread over its supply pins
-  ([doc/physical.rst](doc/physical.rst)).
-- The engine's port budgets are derived from the top's flat paths by a make
-  target into generated files that the engine's constraints read, and the
-  top's layout flow reads budget views of the engine that carry them, so the
-  top keeps its side of every port within its budget. `make engine-budgets`
-  passes, with 11.4 ps left at least; on the 1.1 top the 1.1 budgets fail it
-  on three maximums ([doc/physical.rst](doc/physical.rst), "Engine port
-  budgets").
+- The top gives SIGNOFF PASS (29 checks), and SIGNOFF PASS under the release
+  bars (30 checks) ([signoff/reports/xpress_top.txt](signoff/reports/xpress_top.txt)).
+  Its static drop, open in 1.0 to 1.2, passes since the engine publishes each
+  M6 supply wire as a row of pin shapes, one for each via to its grid, so
+  that sign-off takes each engine's current where it enters instead of at the
+  engine's centre line ([doc/physical.rst](doc/physical.rst), "Engine power
+  grid" and "Sign-off's drop check").
+- Sign-off reads the top's drop at 0.68% on VDD and 0.71% on VSS, less than
+  half of the top's own drop check (`make top-ir`, 1.59% and 1.44%). The
+  difference lies in the M8 and M9 mesh, which sign-off's solver reads at
+  about a third of the drop that the own check and a hand estimate of the
+  mesh give (1.79% on VDD); the project takes the own check's figures. Both
+  are within the top's 2%.
+- The engine's port budgets are derived from the top's flat paths into
+  generated files that the engine's constraints read, and the top's layout
+  flow reads budget views of the engine that carry them, the scan enable's
+  shift maximum included. `make engine-budgets` passes, with 32.7 ps left at
+  least ([doc/physical.rst](doc/physical.rst), "Engine port budgets").
 - The engine's timing views, and the hand-off views of both levels, carry arcs
   measured on each level's extracted layout, and `make views-compare` holds
   every view against its level's own timing; all 15 pass. The views are
   written before sign-off, so their manifests name the release commit as
-  checked out. The router's model writer is described in
+  checked out. The tools of the flow and their drop solvers are described in
   [tools/README.rst](tools/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Engine setup at SS, 0.909 ns, 5% OCV | slack >= 0 | +59.6 ps (against the port budgets of 1.2) | engine sign-off, SIGNOFF PASS |
+| Engine setup at SS, 0.909 ns, 5% OCV | slack >= 0 | +59.6 ps (against the port budgets of 1.2, unchanged) | engine sign-off, SIGNOFF PASS |
 | Engine hold at FF | slack >= 0 | +9.4 ps | same |
-| Engine static IR drop | 1% (the engine's share of 3%) | 0.77% VDD, 0.78% VSS | same |
+| Engine static IR drop | 1% (the engine's share of 3%) | 0.77% VDD, 0.78% VSS (fed over its 2,106 and 2,154 pin shapes) | same |
 | Engine DRC, LVS, router rules | none | clean (DRC on 39 of 195 windows) | same |
 | Engine outline | 19,150 um2 | 19,148 um2 (147.744 x 129.6 um) | same, `goals` |
 | Engine cells at synthesis (planned 24,000) | 72,000 (1.5 x 48,000) | 26,653 | same, `size` |
 | Engine power at TT, workload | recorded | 67.5 mW | same, `power` |
 | Engine bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 29 of 30 and 18 of 20 | same |
-| Top setup at SS, 5% OCV | slack >= 0 (+20 ps aimed at) | +37.2 ps (`s_axis_tvalid` into the dispatch, against its 360 ps budget; 1.1: +47.3 ps) | top sign-off, SIGNOFF OPEN |
-| Top hold at FF | slack >= 0 (+8 ps aimed at) | +9.0 ps (1.1: +9.0 ps) | same |
-| Top port skew, clock slew | 5% of the period, 60 ps | met (worst functional port register 13.8 ps from the mean) | same, `clocks` |
+| Top setup at SS, 5% OCV | slack >= 0 (+20 ps aimed at) | +39.6 ps (`s_axis_tvalid` into the dispatch, against its 360 ps budget; 1.2: +37.2 ps) | top sign-off, SIGNOFF PASS |
+| Top hold at FF | slack >= 0 (+8 ps aimed at) | +10.1 ps (`s_axis_tdata[89]` into the dispatch; 1.2: +9.0 ps) | same |
+| Top port skew, clock slew | 5% of the period, 60 ps | met (worst functional port register 14.7 ps from the mean) | same, `clocks` |
 | Top router violations, DRC, LVS | none | 0; DRC clean on 410 of 2,046 windows; LVS clean | same |
 | Top outline | 198,160 um2 | 198,150 um2 (658.8 x 300.78 um) | same, `goals` |
 | Top bench, coverage, mutants, netlist simulation | as the engine's | pass; 30 of 30 and 19 of 20; 18 of 18 | same |
-| Top static IR drop | 2% (the top's share) | sign-off 5.21% VDD, 6.26% VSS (open, "tool:"); own check 1.59% VDD, 1.44% VSS | top sign-off; `make top-ir` |
+| Top static IR drop | 2% (the top's share) | sign-off 0.68% VDD, 0.71% VSS (pass; 1.2: 5.21% and 6.26%, open); own check 1.59% VDD, 1.44% VSS, the figure the project takes; mesh estimate 1.79% VDD, 1.59% VSS | top sign-off; `make top-ir`; `scripts/mesh_sheet.py` |
 | Drop from bump to engine rail | 3% | 2.36% VDD, 2.22% VSS (engine sign-off plus `make top-ir`) | both |
-| Top power at TT, workload | recorded | 545.5 mW (eight engines at 67.5 mW) | top sign-off, `power` |
-| Flat timing, top with engines, M6 coupling bounded | slack >= 0 (+20 ps setup, +8 ps hold aimed at) | setup +30.7 ps (SS), hold +11.2 ps (FF), ports included; between registers +48.0 ps and +11.2 ps; both modes pass (1.1: +37.3 ps and +10.4 ps) | `make flat-timing` |
+| Top power at TT, workload | recorded | 545.7 mW (eight engines at 67.5 mW) | top sign-off, `power` |
+| Flat timing, top with engines, M6 coupling bounded | slack >= 0 (+20 ps setup, +8 ps hold aimed at) | setup +35.6 ps (SS), hold +11.2 ps (FF), ports included; between registers +48.0 ps and +11.2 ps; both modes pass (1.2: +30.7 ps and +11.2 ps) | `make flat-timing` |
 | Scan shift | every chain | 4 engine chains, 36 top chains | `make engine-scan-shift`, `make top-scan-shift` |
 | Control outputs after reset, four-state | none unknown | pass (engine and top RTL, each reset alone; final engine netlist) | `make reset-fourstate` |
 | Instances outside the approved list | 0 | 0 (engine), 0 (top) | `make engine-cells-report`, `make top-cells-report`; reports in `signoff/reports/instances_*.txt` |
-| SLVT share of instances | under 35% | 2.7% (engine), 26.8% (top) | same |
+| SLVT share of instances | under 35% | 2.7% (engine), 23.4% (top) | same |
 | Engine floorplan and scan targets | as `scripts/check_floorplan.py` states | pass | `make engine-check-floorplan` |
 | Channels between engines | 12 um | 6 channels, none wider than 12.0 um | `make top-check-channels` |
 | Hand-off views | every view, read back | written and read back (both levels, modes `func` and `shift`, SS, TT, FF) | `make views`, `make views-readback` |
 | Timing views against each level's own timing | within the tolerances of *Physical design*, "Timing views" | all 15 views pass (the flow's engine views at SS, TT and FF, and each level's `func` and `shift` views at SS, TT and FF) | `make views-compare` |
-| Engine constraints against the top's flat paths | never looser | pass on every port; least margin 11.4 ps (`scan_en` maximum in shift mode), 34.7 ps in functional mode; 1.1: three maximums looser, by up to 89.6 ps | `make engine-budgets` |
+| Engine constraints against the top's flat paths | never looser | pass on every port; least margin 32.7 ps (`out_data` minimum); `scan_en` shift maximum 60.8 ps (1.2: 11.4 ps) | `make engine-budgets` |
 | Page turnaround, 2,048 tokens or fewer | 9,600 cycles | 8,060 | engine bench, sign-off `goals` |
 | Last token to code table | 3,072 cycles | 2,212 on the longest page of the engine bench (`bench_max_build_cycles`); 2,424 in the code builder's unit bench | engine bench, sign-off `goals`; *Specification*, "Cycle budget" |
 | Sustained throughput | 3,364 B/kcycle | 4,083 B/kcycle | top bench `+test=workload`, sign-off `goals` |
-| Landing checks (CI) | all pass | 10 passed, 0 failed (commit `08025f1`; the later commit changes records and documents only) | `.ci/run` in a fresh clone with an empty HOME |
+| Landing checks (CI) | all pass | 10 passed, 0 failed (commit `75aa831`, and again at the last commit) | `.ci/run` in a fresh clone with an empty HOME |
 
 ### Size against the plan
 
@@ -102,26 +103,29 @@ The plan estimated about 24,000 cells per engine and 12,000 at the top, about
 kept for the equivalence check, and 6,056 at the top. The scan swap adds no
 cell, but repair after synthesis does: port buffers, timing repair, hold
 buffers and the clock tree brought each engine to 30,364 placed logic cells
-and the top to 12,189. With eight engines that is about 255,000 placed cells,
+and the top to 11,442. With eight engines that is about 254,000 placed cells,
 25% over the plan, with fill and tap cells aside.
 
 ### Open items
 
-- `xpress_top:ir` ("tool:"), as above. The engine's abstract, pins and grid are
-  left as the engine needs them.
-- The top's layout flow holds the engine's port budgets in functional mode
-  only; the scan ports' shift maxima are held by `make engine-budgets` alone,
-  with 11.4 ps left on `scan_en`.
-- The top's hold cells on the page data inputs also lie on the `s_axis_tvalid`
-  setup path, which bounds flat setup at +30.7 ps and the top's sign-off setup
-  at +37.2 ps (runs r15).
+- Sign-off's drop figure at the top (0.68% and 0.71%) is well below the own
+  check's (1.59% and 1.44%); the cause found is its model of the M8 and M9
+  mesh ([tools/README.rst](tools/README.rst), "Drop estimate"), not traced
+  into the solver. By the own check and a hand estimate the top's drop is 1.4%
+  to 1.8%, so its margin to 2% is smaller than sign-off shows.
+- The scan ports' shift maxima of `scan_in` and `scan_out` are held by
+  `make engine-budgets` alone, since the top's functional timing leaves those
+  ports out of setup (77.3 ps and 114.9 ps left).
+- The top's hold cells on the page data inputs also lie on the
+  `s_axis_tvalid` setup path, which bounds the top's sign-off setup at
+  +39.6 ps and flat setup at +35.6 ps (runs r16).
 - One top mutation survivor (code builder `reset_held`) has no port-visible
   effect ([tb/README.rst](tb/README.rst)).
 - DRC at sign-off runs on a sample of windows (410 of 2,046 at the top, 39 of
   195 at the engine); `--seed` draws others.
 - The pulse-width checks of the views are not compared with the layout.
 
-Open items stand in `signoff/pending`. The run records in
+No item stands in `signoff/pending`. The run records in
 [runs/](runs/runs.rst) give the causes and fixes. Sign-off is the installed
 `signoff` command, which the project needs and does not ship; only its
 SIGNOFF PASS signs a level off. The tools of the flow and which step each runs
@@ -137,7 +141,7 @@ are in [tools/README.rst](tools/README.rst).
 | `tests/` | generated cases (`tests/cases/`) and the [MS-XCA] example (`tests/fixtures/`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | approved cell list, floorplan, power grid, scan, placement, clock tree, routing and finishing scripts of each level |
-| `signoff/` | sign-off configuration of each level, the locked limits, pending items |
+| `signoff/` | sign-off configuration of each level, the locked limits, pending items when there are any (none in 1.3) |
 | `doc/` | specification, interface, physical design, verification, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
