@@ -369,7 +369,9 @@ and 12.3 mA in 1.3; the own check's file of 1.3 gives 16.7, 15.3, 16.3, 15.4,
 
 The landing checks (``.ci/run`` in a fresh clone with an empty HOME) passed at
 commit 75aa831: 10 passed, 0 failed (run at low priority beside the release
-run).
+run). The commits after 75aa831 change records, documents,
+``tools/README.rst`` and ``scripts/ir_currents.py``, a report script that no
+build or check step runs (it gained ``--voltage`` alone, for the table above).
 
 Not run or not checked
 ----------------------
