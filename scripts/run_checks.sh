@@ -39,6 +39,14 @@ run_check engine_function signoff run signoff/xpress_engine.toml --only lock,des
 run_check top_function signoff run signoff/xpress_top.toml --only lock,design,bench,coverage,mutants \
     -j 4 --out build/signoff/top_function
 
+# Raw limit patches of release 1.4 on a copy of the sources: model tests, engine bench and
+# code builder unit bench
+run_check eco_tree make eco-tree
+run_check eco_model make eco-model
+run_check eco_engine_function signoff run signoff/xpress_engine_eco.toml --only design,bench \
+    -j 4 --out build/signoff/engine_eco_function
+run_check eco_builder make eco-bench-builder
+
 # Engine flow through placement, with its own stops on bad constraints, macros and supplies
 run_check engine_flow make engine-place THREADS=4
 
