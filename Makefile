@@ -293,3 +293,5 @@ engine-budgets-derive:
 include flow/signoff.mk
 include flow/views.mk
 include flow/views_compare.mk
+include flow/eco.mk
+include flow/raw_limit.mk

@@ -62,6 +62,29 @@ def make_steps():
         Step("top-ir", "own", needs=["top-gds"], passed=r"^static drop within", failed=r"static drop over"),
         Step("flat-timing", "own", needs=["engine-gds", "top-gds"], passed=r"^FLAT TIMING PASS: mode", failed=r"^FLAT TIMING FAIL", count=2),
         Step("engine-budgets", "own", after=["flat-timing"], needs=["engine-gds", "top-gds"], passed=r"^ENGINE BUDGETS PASS", failed=r"^ENGINE BUDGETS FAIL"),
+        # Release 1.4: the raw-limit ECO on the routed 1.3 engine, with the 1.3 top unchanged
+        Step("eco-tree", "build"),
+        Step("eco-bench-13", "own", needs=["eco-tree"], passed=r"^MOVED CASES MATCH", failed=r"^MOVED CASES DIFFER"),
+        Step("eco-engine", "build", needs=["eco-tree", "engine-gds"]),
+        Step("eco-gds", "build", needs=["eco-engine", "top-gds"]),
+        Step("eco-views", "build", needs=["eco-gds"]),
+        Step("eco-top-gds", "build", needs=["eco-views"]),
+        Step("eco-handoff", "build", needs=["eco-top-gds"]),
+        Step("eco-views-readback", "own", needs=["eco-handoff"], passed=r"^VIEWS READBACK PASS", failed=r"^VIEWS READBACK FAIL"),
+        Step("eco-views-compare", "own", needs=["eco-handoff"], passed=r"^VIEWS COMPARE PASS", failed=r"^VIEWS COMPARE FAIL"),
+        Step("eco-abstract-check", "own", needs=["eco-views"], passed=r"^PASS: abstract equal", failed=r"^FAIL: "),
+        Step("eco-engine-signoff", "signoff", needs=["eco-gds"], level="xpress_engine_eco"),
+        Step("eco-engine-excerpt", "excerpt", after=["eco-engine-signoff"], level="xpress_engine_eco"),
+        Step("eco-top-signoff", "signoff", needs=["eco-top-gds"], after=["eco-engine-signoff"], level="xpress_top_eco"),
+        Step("eco-top-excerpt", "excerpt", after=["eco-top-signoff"], level="xpress_top_eco"),
+        Step("eco-equivalence", "own", needs=["eco-engine"], passed=r"^equivalence: PASS", failed=r"equivalence: FAIL"),
+        Step("eco-engine-scan-shift", "own", needs=["eco-gds"], passed=r"^SCAN SHIFT PASS", failed=r"^SCAN SHIFT FAIL"),
+        Step("eco-top-scan-shift", "own", needs=["eco-top-gds"], passed=r"^SCAN SHIFT PASS", failed=r"^SCAN SHIFT FAIL"),
+        Step("eco-reset-fourstate", "own", needs=["eco-engine"], passed=r"^RESET FOURSTATE PASS", failed=r"^RESET FOURSTATE FAIL", count=3),
+        Step("eco-engine-cells-report", "own", needs=["eco-gds"], passed=r"^PASS: every instance approved", failed=r"^FAIL: "),
+        Step("eco-top-ir", "own", needs=["eco-top-gds"], after=["eco-engine-signoff"], passed=r"^static drop within", failed=r"static drop over"),
+        Step("eco-flat-timing", "own", needs=["eco-views", "top-gds"], passed=r"^FLAT TIMING PASS: mode", failed=r"^FLAT TIMING FAIL", count=2),
+        Step("eco-engine-budgets", "own", after=["eco-flat-timing"], needs=["eco-views"], passed=r"^ENGINE BUDGETS PASS", failed=r"^ENGINE BUDGETS FAIL"),
     ]
 
 
@@ -190,7 +213,7 @@ def judge_own(step, status, log, pending):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Rebuild both levels, sign them off and run the own checks")
+    parser = argparse.ArgumentParser(description="Rebuild both levels and the ECO, sign them off and run the own checks")
     parser.add_argument("--build", default="build")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--jobs", default="4", help="cores of each sign-off run")
@@ -242,7 +265,7 @@ def main():
 
         log = logs / f"{step.name}.log"
         if step.kind == "signoff":
-            jobs = args.engine_jobs if step.level == "xpress_engine" and args.engine_jobs else args.jobs
+            jobs = args.engine_jobs if step.level.startswith("xpress_engine") and args.engine_jobs else args.jobs
             command = ["signoff", "run", f"signoff/{step.level}.toml", "-j", jobs,
                        "--out", f"{args.build}/signoff/{step.level}"] + flags
         elif step.kind == "excerpt":
