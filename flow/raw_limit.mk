@@ -47,9 +47,10 @@ $(ECO_ENGINE_FINAL).odb: $(ECO_ENGINE)/eco.stamp
 	ECO_PATCH=$(ECO_ENGINE)/eco/patch.tcl \
 	$(PLACE_ROUTE) flow/xpress_engine/eco_raw_limit.tcl 2>&1 | tee $(ECO_ENGINE)/eco.log
 
-# The 1.3 top, unchanged, and the logs of 1.3 that the own checks read for the chains
+# The 1.3 top, unchanged, the logs of 1.3 that the own checks read for the chains, and
+# the top's bump feed points for its drop check
 ECO_SEEDS := $(ECO_TOP_FINAL).odb $(ECO_TOP_FINAL).def $(ECO_TOP_FINAL).v $(ECO_TOP)/synth/xpress_top.v \
-    $(ECO_ENGINE)/place.log $(ECO_TOP)/place.log
+    $(ECO_ENGINE)/place.log $(ECO_TOP)/place.log $(ECO_TOP)/bumps_VDD.vsrc $(ECO_TOP)/bumps_VSS.vsrc
 
 eco-seed: $(ECO_SEEDS)
 
@@ -66,6 +67,10 @@ $(ECO_ENGINE)/place.log: $(ENGINE)/place.log
 	cp $< $@
 
 $(ECO_TOP)/place.log: $(TOP)/place.log
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(ECO_TOP)/bumps_%.vsrc: $(TOP)/bumps_%.vsrc
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -114,3 +119,12 @@ eco-reset-fourstate: $(ECO_ENGINE_FINAL).odb
 eco-abstract-check: $(ECO_ENGINE_FINAL).odb
 	python3 scripts/eco_abstract.py --before $(ENGINE_VIEWS)/xpress_engine.lef --after $(ECO_ENGINE)/views/xpress_engine.lef \
 	    --before-def $(ENGINE_FINAL).def --after-def $(ECO_ENGINE_FINAL).def
+
+# The 1.4 top's layout against 1.3's: the DEF must be the same file, byte for byte
+.PHONY: eco-top-frozen
+eco-top-frozen: $(ECO_TOP_FINAL).def
+	@if cmp $(TOP_FINAL).def $(ECO_TOP_FINAL).def; then \
+	    echo "TOP FROZEN PASS: $(ECO_TOP_FINAL).def equals $(TOP_FINAL).def"; \
+	else \
+	    echo "TOP FROZEN FAIL: $(ECO_TOP_FINAL).def differs from $(TOP_FINAL).def"; exit 1; \
+	fi

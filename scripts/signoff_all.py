@@ -77,6 +77,7 @@ def make_steps():
         Step("eco-engine-excerpt", "excerpt", after=["eco-engine-signoff"], level="xpress_engine_eco"),
         Step("eco-top-signoff", "signoff", needs=["eco-top-gds"], after=["eco-engine-signoff"], level="xpress_top_eco"),
         Step("eco-top-excerpt", "excerpt", after=["eco-top-signoff"], level="xpress_top_eco"),
+        Step("eco-top-frozen", "own", needs=["eco-top-gds"], passed=r"^TOP FROZEN PASS", failed=r"^TOP FROZEN FAIL"),
         Step("eco-equivalence", "own", needs=["eco-engine"], passed=r"^equivalence: PASS", failed=r"equivalence: FAIL"),
         Step("eco-engine-scan-shift", "own", needs=["eco-gds"], passed=r"^SCAN SHIFT PASS", failed=r"^SCAN SHIFT FAIL"),
         Step("eco-top-scan-shift", "own", needs=["eco-top-gds"], passed=r"^SCAN SHIFT PASS", failed=r"^SCAN SHIFT FAIL"),
