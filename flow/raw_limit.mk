@@ -128,3 +128,14 @@ eco-top-frozen: $(ECO_TOP_FINAL).def
 	else \
 	    echo "TOP FROZEN FAIL: $(ECO_TOP_FINAL).def differs from $(TOP_FINAL).def"; exit 1; \
 	fi
+
+# Picture of the ECO's area: the cells that it removed from 1.3 and those that it added
+ECO_PICTURE_AREA ?= 80 36 99 70
+.PHONY: eco-picture
+eco-picture: $(ECO_ENGINE)/final/eco_area.png
+
+$(ECO_ENGINE)/final/eco_area.png: $(ECO_ENGINE_FINAL).odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py --before $(ENGINE_FINAL).def --after $(ECO_ENGINE_FINAL).def \
+	    --lef $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	    --area $(ECO_PICTURE_AREA) --out $(basename $@).svg
+	convert $(basename $@).svg $@
