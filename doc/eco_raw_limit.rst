@@ -126,6 +126,76 @@ layers, pins, pin order and outline) and every layer against the 1.3 top, with
 ECO'd engine's GDS and views, and its ``levels`` check reads the engine's ECO
 run.
 
+Scan
+----
+
+The patch adds no register. The 14 registers whose next state changed keep
+their scan cells, their places and their places in the chains, since only
+their D inputs move to the new cone, so the engine's four chains are those of
+1.3 (``make eco-engine-scan-shift``).
+
+The top's frozen check
+----------------------
+
+Sign-off's ``frozen`` check stops on the 1.4 top with "frozen.start is the
+final layout itself", because the top's final DEF is the 1.3 file byte for
+byte, which is what an unchanged top means. The check and the four goals that
+read its figures stand in ``signoff/pending`` as "tool:" rows, and
+``make eco-top-frozen``, which holds the 1.4 top's DEF equal to 1.3's, stands
+in for them. The top's configuration is therefore SIGNOFF OPEN, and fails
+under ``--release``, which allows nothing open (SIGNOFF FAIL in run record
+r17), while every other check of it passes.
+
+Results
+-------
+
+The figures come from the release run of 1.4 (run record "Raw-limit ECO and
+release 1.4").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+   * - cells added, removed, resized, moved (``frozen``)
+     - n/a
+     - 26, 25, 0, 0
+   * - nets rerouted (``frozen``)
+     - n/a
+     - 88
+   * - placed cells of the engine
+     - 30,364
+     - 30,365
+   * - engine setup at SS, hold at FF (sign-off)
+     - +59.6 ps, +9.4 ps
+     - +58.7 ps, +9.3 ps
+   * - engine power at TT, workload
+     - 67.54 mW
+     - 67.55 mW
+   * - engine drop, VDD and VSS
+     - 0.77%, 0.78%
+     - 0.77%, 0.78%
+   * - top setup at SS, hold at FF (sign-off)
+     - +39.6 ps, +10.1 ps
+     - +39.6 ps, +10.1 ps
+   * - flat setup at SS, hold at FF
+     - +35.6 ps, +11.2 ps
+     - +35.6 ps, +11.2 ps
+   * - top's own drop check, VDD and VSS
+     - 1.59%, 1.44%
+     - 1.59%, 1.44%
+   * - engine port budgets, least margin
+     - 32.7 ps
+     - 38.1 ps
+
+Sign-off samples 39 of the engine's 195 DRC windows of about 10 um. Two of
+the windows that the ECO's run drew, (88.6, 39.9) to (98.5, 59.8) um, hold 24
+of the 26 added cells, and the other two lie in the windows west of them,
+which a run of the deck alone with ``--seed 5`` drew. Every run of the deck
+passed (the run record lists the draws). The router's own check of the whole
+engine reports no violation.
+
 Taking the ECO into a chip
 --------------------------
 

@@ -559,3 +559,34 @@ views are measured on the engine's layout and pass ``make views-compare``.
 The project's own flat timing of the top with every engine (``make
 flat-timing``) links the real netlists and times both modes, port paths
 included, with the port budgets counted as in sign-off.
+
+Release 1.4
+-----------
+
+Release 1.4 changes one rule of the block's function: a page goes out raw
+when its coded size would exceed 3,584 bytes instead of 4,096 (*Raw-limit
+ECO*). It was made as an ECO on the routed engine of release 1.3, and the
+top's layout stayed as it was. No port, register address, budget, outline or
+pin changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Changes in 1.4
+   * - top's LEF abstract, DEF and netlist
+     - none; they are the files of 1.3
+   * - top's GDS
+     - yes, since the engine's layout inside it changed
+   * - top's Liberty, SPEF and SDC
+     - written again on the ECO'd engine; the top's own parasitics are those
+       of 1.3
+   * - engine's LEF abstract
+     - none; ``make eco-abstract-check`` holds its size, pins (with the 4,260
+       supply pin shapes) and obstructions equal to 1.3's
+   * - engine's GDS, netlist, SPEF and Liberty
+     - yes
+
+``make eco-handoff`` writes the views of 1.4 into ``build/raw_limit/views/``,
+laid out as those of 1.3. A chip floorplan built on the 1.3 abstracts stays
+valid, but stream, simulate and time the block with the 1.4 files.

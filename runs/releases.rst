@@ -62,3 +62,18 @@ Each later commit that records such a run changes records and documents only.
      - sign-off's drop figure below the own check's (0.68% against 1.59% on
        VDD), read as its mesh model; the shift maxima of ``scan_in`` and
        ``scan_out`` held by the check alone
+   * - 1.4
+     - ``543862d``
+     - :doc:`r17_raw_limit_eco_release`
+     - 1.3 plus the raw-limit ECO: pages over 3,584 coded bytes go raw; the
+       1.3 sources unchanged and rebuilt to the same final DEFs; the change
+       as patches applied to a copy of the tree, and as an all-layer ECO on
+       the routed 1.3 engine (26 cells added, 25 removed, 0 moved, 88 nets
+       rerouted, abstract unchanged); the 1.4 engine signed off (SIGNOFF
+       PASS, also under ``--release``) with setup +58.7 ps and hold +9.3 ps;
+       the 1.4 top passes every check but ``frozen``, flat setup +35.6 ps and
+       hold +11.2 ps
+     - the 1.4 top SIGNOFF OPEN: sign-off's frozen check stops on a top
+       whose DEF equals 1.3's ("tool:" rows); as in 1.3, sign-off's drop
+       figure below the own check's and the scan ports' shift maxima held by
+       the check alone

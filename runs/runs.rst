@@ -309,3 +309,45 @@ in the file named in the first column.
      - 0
      - 0 (router, deck, LVS)
      - 198,150 die, 545.7 mW; drop 0.68% / 0.71% (sign-off), 1.59% / 1.44% (own)
+   * - :doc:`r17_raw_limit_eco_release` (release, 1.3 engine)
+     - 543862d
+     - engine
+     - make signoff from a clean checkout, 1.3 rebuilt (final DEF equal to
+       r16's), SIGNOFF PASS
+     - +59.6
+     - 0
+     - +9.4
+     - 0
+     - 0 (router, deck, LVS)
+     - 19,148 die, 67.5 mW
+   * - :doc:`r17_raw_limit_eco_release` (release, 1.3 top)
+     - 543862d
+     - top
+     - the same run, final DEF equal to r16's, SIGNOFF PASS
+     - +39.6
+     - 0
+     - +10.1
+     - 0
+     - 0 (router, deck, LVS)
+     - 198,150 die, 545.7 mW
+   * - :doc:`r17_raw_limit_eco_release` (release, 1.4 engine)
+     - 543862d
+     - engine, ECO
+     - the raw-limit ECO on the routed 1.3 engine, SIGNOFF PASS
+     - +58.7
+     - 0
+     - +9.3
+     - 0
+     - 0 (router, deck, LVS)
+     - 19,148 die, 67.5 mW; 26 cells added, 25 removed, 0 moved, 88 nets rerouted
+   * - :doc:`r17_raw_limit_eco_release` (release, 1.4 top)
+     - 543862d
+     - top, ECO
+     - the 1.3 top with the ECO'd engine, SIGNOFF OPEN on the frozen check's
+       "tool:" rows; SIGNOFF FAIL with --release (repeat run of 2026-12-21)
+     - +39.6
+     - 0
+     - +10.1
+     - 0
+     - 0 (router, deck, LVS)
+     - 198,150 die, 545.7 mW; DEF equal to 1.3's

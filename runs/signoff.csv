@@ -41,3 +41,17 @@ xpress_top,setup_slack_ns,0.039554
 xpress_top,synth_cells,6056
 xpress_top,timed_endpoints,9092
 xpress_top,wire_length_um,549309
+xpress_top_eco,bench_bytes_per_kcycle,4083
+xpress_top_eco,cell_area_um2,1557.93
+xpress_top_eco,core_area_um2,196086
+xpress_top_eco,die_area_um2,198154
+xpress_top_eco,excepted_endpoints,80
+xpress_top_eco,exceptions,12
+xpress_top_eco,hold_slack_ns,0.010058
+xpress_top_eco,max_delays_ns,12.727
+xpress_top_eco,period_ns,0.909
+xpress_top_eco,power_mw,545.671
+xpress_top_eco,setup_slack_ns,0.039554
+xpress_top_eco,synth_cells,6056
+xpress_top_eco,timed_endpoints,9092
+xpress_top_eco,wire_length_um,549309

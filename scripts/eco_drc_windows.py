@@ -74,6 +74,9 @@ def main(argv):
             print(f'  {path}: window ({left:.1f}, {bottom:.1f}) to ({left + step_x:.1f}, {bottom + step_y:.1f}) um, '
                   f'{len(inside)} added cells')
     print(f'{len(covered)} of {len(cells)} added cells lie in the {len(args.windows)} windows')
+    for name in sorted(set(cells) - covered):
+        _, x, y = cells[name]
+        print(f'  outside: {name} at ({x:.2f}, {y:.2f}) um, window column {int(x // step_x)} row {int(y // step_y)}')
     return 0
 
 

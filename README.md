@@ -5,7 +5,8 @@ takes 4 KB pages on a 256-bit AXI4-Stream, codes each page alone in the
 LZ77+Huffman format of the Xpress Compression Algorithm ([MS-XCA], section
 2.1) in one of eight identical engines, and returns the coded pages in page
 order on a 256-bit AXI4-Stream, with the coded length in TUSER. A page that
-would code to more than 4 KB goes out raw. Configuration and status use
+would code to more than 3,584 bytes (seven 512-byte sectors) goes out raw,
+from release 1.4 on; release 1.3 sends raw only pages over 4 KB. Configuration and status use
 AXI4-Lite. The design is built for ASAP7 at 1.1 GHz on an approved subset of
 the kit's cells: each engine (`xpress_engine`) is a hardened block with twelve
 SRAM macros, and the top (`xpress_top`) places two rows of four engines about
@@ -25,25 +26,47 @@ three M6 tracks to the top.
 
 ## State
 
-**Release 1.3 is commit `75aa831`. Both levels are signed off.** Both were
-rebuilt from a clean checkout of `75aa831` with an empty build folder by
-`make signoff`, which ran the sign-off command whole on each level and every
-check of the project's own on the same layout
-([runs/r16_top_drop_release.rst](runs/r16_top_drop_release.rst)). Every
-figure below comes from that run unless its row names another. Releases and
-what each closed are listed in [runs/releases.rst](runs/releases.rst);
-release 1.2 is commit `08025f1`.
+**Release 1.4 is commit `543862d`: release 1.3 with the raw-limit ECO.** From
+1.4 a page goes out raw when its coded size would exceed 3,584 bytes instead
+of 4,096. The change was made as a functional ECO on the routed 1.3 engine,
+and the 1.3 top's layout stays as it was
+([doc/eco_raw_limit.rst](doc/eco_raw_limit.rst)). One run of `make signoff`
+from a clean checkout of `543862d` with an empty build folder rebuilt 1.3 to
+the same final DEFs, then made the ECO, and ran the sign-off command whole on
+all four configurations and every check of the project's own
+([runs/r17_raw_limit_eco_release.rst](runs/r17_raw_limit_eco_release.rst)).
+Every figure below comes from that run unless its row names another.
+After the machine was replaced, `make signoff` ran again on 2026-12-21 in the
+same clone. It gave the same hand-off views apart from the GDS dates, and the
+same figures in every step that it ran. It was stopped after the 1.4 engine's
+sign-off, so that the 1.4 top could run under `--release` alone (run record
+r17, "Repeat on a new machine"). In that run `record` failed only because
+the repeat did not run the top's `--record` run again. The first run's rows
+stand in `runs/signoff.csv`.
+Releases and what each closed are listed in
+[runs/releases.rst](runs/releases.rst); release 1.3 is commit `75aa831`.
 
-- The engine gives SIGNOFF PASS (28 checks), and SIGNOFF PASS under the
-  release bars (`signoff run --release`, 29 checks)
-  ([signoff/reports/xpress_engine.txt](signoff/reports/xpress_engine.txt)).
-- The top gives SIGNOFF PASS (29 checks), and SIGNOFF PASS under the release
-  bars (30 checks) ([signoff/reports/xpress_top.txt](signoff/reports/xpress_top.txt)).
-  Its static drop, open in 1.0 to 1.2, passes since the engine publishes each
-  M6 supply wire as a row of pin shapes, one for each via to its grid, so
-  that sign-off takes each engine's current where it enters instead of at the
-  engine's centre line ([doc/physical.rst](doc/physical.rst), "Engine power
-  grid" and "Sign-off's drop check").
+| Configuration | Design | Verdict | `--release` |
+|---|---|---|---|
+| `signoff/xpress_engine.toml` | 1.3 engine | SIGNOFF PASS (28 checks) | PASS (29) |
+| `signoff/xpress_top.toml` | 1.3 top | SIGNOFF PASS (29 checks) | PASS (30) |
+| `signoff/xpress_engine_eco.toml` | 1.4 engine, the ECO | SIGNOFF PASS (29 checks) | PASS (30) |
+| `signoff/xpress_top_eco.toml` | 1.4 top, the 1.3 top with the ECO'd engine | SIGNOFF OPEN: every check passes (28) but `frozen`, which cannot run on a top whose DEF is the 1.3 file ("tool:" rows) | SIGNOFF FAIL (28 passed; `frozen` and `goals` on the tool rows; `record`, see below) |
+
+- **Release 1.4 is not signed off at the top.** Sign-off's `frozen` check
+  stops with "frozen.start is the final layout itself" when the final DEF
+  equals the start byte for byte, which is what an unchanged top means. It
+  and the four goals that read its figures (cells added, removed and moved,
+  nets rerouted, all 0 by the ECO's targets) stand in `signoff/pending` as
+  "tool:" rows, and `make eco-top-frozen`, which holds the 1.4 top's DEF equal
+  to 1.3's, stands in for them. Every other check of the 1.4 top passes.
+- The ECO changed 14 registers' next state, added 26 cells and removed the
+  25 of the old cone, moved no 1.3 cell, and rerouted 88 nets (sign-off's
+  `frozen`, against ceilings of 52, 54 and 142 derived from the cone). The
+  engine's abstract is equal to 1.3's, and its reserved M6 tracks stay free
+  (`make eco-abstract-check`).
+- The 1.3 bullets below still hold for both releases: the top's drop, the
+  engine's port budgets and the measured timing views.
 - Sign-off reads the top's drop at 0.68% on VDD and 0.71% on VSS, less than
   half of the top's own drop check (`make top-ir`, 1.59% and 1.44%). The
   difference lies in the M8 and M9 mesh, which sign-off's solver reads at
@@ -54,13 +77,30 @@ release 1.2 is commit `08025f1`.
   generated files that the engine's constraints read, and the top's layout
   flow reads budget views of the engine that carry them, the scan enable's
   shift maximum included. `make engine-budgets` passes, with 32.7 ps left at
-  least ([doc/physical.rst](doc/physical.rst), "Engine port budgets").
+  least in 1.3 and 38.1 ps in 1.4 ([doc/physical.rst](doc/physical.rst),
+  "Engine port budgets"; the 1.4 figure is discussed in run record r17).
 - The engine's timing views, and the hand-off views of both levels, carry arcs
   measured on each level's extracted layout, and `make views-compare` holds
-  every view against its level's own timing; all 15 pass. The views are
-  written before sign-off, so their manifests name the release commit as
-  checked out. The tools of the flow and their drop solvers are described in
+  every view against its level's own timing; all 15 pass, for 1.3 and for
+  1.4. The views are written before sign-off, so their manifests name the
+  release commit as checked out. The tools of the flow are described in
   [tools/README.rst](tools/README.rst).
+
+<img src="doc/images/xpress_engine.png" width="360" alt="Routed 1.3 engine"> <img src="doc/images/xpress_engine_eco.png" width="360" alt="Routed 1.4 engine after the ECO">
+
+The routed engine of 1.3 (left, from its release run r16, whose final DEF the
+1.4 run rebuilt) and of 1.4 after the ECO (right, from the 1.4 release run),
+scaled to 480 pixels from `make engine-final-picture` and `make eco-gds`. The
+ECO's cells lie in the code builder's area, east of the
+middle; [doc/images/eco_raw_limit_cells.png](doc/images/eco_raw_limit_cells.png)
+shows that area of both layouts with the 25 removed cells in blue and the 26
+added ones in red (`make eco-picture`).
+
+### Targets of release 1.3
+
+The 1.4 release run rebuilt 1.3 to the final DEFs of its own release run
+(r16), by their sha256, and gave the figures below again; the rows' runs are
+those of `make signoff` on the 1.3 configurations.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -94,7 +134,38 @@ release 1.2 is commit `08025f1`.
 | Page turnaround, 2,048 tokens or fewer | 9,600 cycles | 8,060 | engine bench, sign-off `goals` |
 | Last token to code table | 3,072 cycles | 2,212 on the longest page of the engine bench (`bench_max_build_cycles`); 2,424 in the code builder's unit bench | engine bench, sign-off `goals`; *Specification*, "Cycle budget" |
 | Sustained throughput | 3,364 B/kcycle | 4,083 B/kcycle | top bench `+test=workload`, sign-off `goals` |
-| Landing checks (CI) | all pass | 10 passed, 0 failed (commit `75aa831`, and again at the last commit) | `.ci/run` in a fresh clone with an empty HOME |
+| Landing checks (CI) | all pass | 14 passed, 0 failed (commit `c5ac228`, the release commit with the picture script of the ECO's area, and again at the last commit) | `.ci/run` in a fresh clone with an empty HOME |
+
+### Targets of release 1.4
+
+The ECO's own targets were set in [doc/eco_raw_limit.rst](doc/eco_raw_limit.rst)
+before its first sign-off run. Rows without a configuration name come from
+the project's own checks on the 1.4 build (`build/raw_limit`).
+
+| Target | Limit | Measured | Configuration or check |
+|---|---|---|---|
+| Cells moved, added, removed; nets rerouted (engine) | 0, 52, 54, 142 | 0, 26, 25; 88 (0 resized) | `xpress_engine_eco`, `frozen`, SIGNOFF PASS |
+| Ports, pins, pin order, outline, placement, clock tree of the engine | as 1.3 | unchanged; placement except the 25 swept cells, named in the configuration | same |
+| Engine setup at SS, hold at FF | at least +50 ps and +8 ps | +58.7 ps, +9.3 ps (1.3: +59.6, +9.4) | same, `goals` |
+| Engine static drop | 1% | 0.77% VDD, 0.78% VSS (as 1.3) | same |
+| Engine DRC, LVS, router rules | none | clean; 24 of the 26 added cells lie in 2 of the 39 sampled DRC windows, the other 2 in windows of a `--seed 5` run of the deck, also clean | same; `scripts/eco_drc_windows.py` |
+| Engine bench, coverage, mutants on the patched RTL | the 1.3 bars | pass; 99.1% lines, 98.5% branches; 29 of 30 and 18 of 20 | same |
+| Equivalence with the patched RTL | `equiv`, `rtl` | pass | same; `make eco-equivalence` (eqcheck) also equivalent |
+| Engine power at TT, workload | recorded | 67.55 mW | same |
+| Top layout against 1.3 | unchanged: 0 cells added, removed, moved, 0 nets rerouted | the DEF is the 1.3 file byte for byte; sign-off's `frozen` cannot run on it (tool rows) | `make eco-top-frozen`; `xpress_top_eco`, SIGNOFF OPEN |
+| Top setup at SS, hold at FF | slack >= 0 | +39.6 ps, +10.1 ps | `xpress_top_eco` |
+| Top drop | 2% | sign-off 0.68% VDD, 0.71% VSS; own check 1.59%, 1.44% | `xpress_top_eco`; `make eco-top-ir` |
+| Top power at TT, workload | recorded | 545.7 mW (eight engines at their ECO run's 67.55 mW) | `xpress_top_eco` |
+| Engine abstract | equal to 1.3's | equal: size, 315 pins with 4,573 shapes (2,106 VDD, 2,154 VSS), 1,249 obstruction shapes; 0 M6 wire points on the 675 reserved tracks | `make eco-abstract-check` |
+| Flat timing, both modes | +20 ps setup, +8 ps hold | +35.6 ps, +11.2 ps | `make eco-flat-timing` |
+| Engine constraints against the top's flat paths | never looser | pass; least margin 38.1 ps (`out_data` minimum; 1.3: 32.7 ps); `scan_en` shift maximum 59.6 ps | `make eco-engine-budgets` |
+| Timing views against each level's own timing | the tolerances of *Physical design* | all 15 pass | `make eco-views-compare` |
+| Hand-off views | every view, read back | written and read back | `make eco-handoff`, `make eco-views-readback` |
+| Scan shift | every chain | 4 engine chains, 36 top chains | `make eco-engine-scan-shift`, `make eco-top-scan-shift` |
+| Control outputs after reset, four-state | none unknown | pass (patched engine and top RTL, ECO'd engine netlist) | `make eco-reset-fourstate` |
+| Instances outside the approved list, SLVT share | 0, under 35% | 0, 2.7% | `make eco-engine-cells-report` |
+| Page turnaround, last token to code table, throughput | 9,600 cycles, 3,072 cycles, 3,364 B/kcycle | 8,060, 2,212, 4,083 B/kcycle | `xpress_engine_eco` and `xpress_top_eco`, `goals` |
+| Patched benches on the 1.3 RTL | exactly the pages of 3,585 to 4,096 coded bytes fail | match: engine pages 3, 4, 5; top pages 1, 2; unit cases 29, 54, 55, 56, 58, 59 | `make eco-bench-13` |
 
 ### Size against the plan
 
@@ -108,6 +179,34 @@ and the top to 11,442. With eight engines that is about 254,000 placed cells,
 
 ### Open items
 
+- The 1.4 top is SIGNOFF OPEN on sign-off's `frozen` check and the four
+  goals that read its figures ("tool:" rows in `signoff/pending`, see State);
+  `make eco-top-frozen` stands in.
+- The top's scan shift check (`scripts/scan_shift.py`) failed once in the
+  repeat of the release run. The compiler stopped with a bus error on a
+  precompiled header that the parallel build was still writing, and a
+  rebuild in the same folder looped until it was stopped. With the folder
+  cleared it passed (36 chains). Neither fault is fixed.
+- Sign-off's DRC samples windows. The release run's windows held 24 of the
+  ECO's 26 added cells, and a run of the deck alone with `--seed 5` held the
+  other two (run record r17); the rest of the engine outside the drawn
+  windows was not checked by the deck.
+- The patched benches stop printing errors after the first few, so
+  `make eco-bench-13` judges a failing run by its per-page lines; an error
+  that is not tied to a page could go unseen in a run that already failed.
+- With the three new pages at the front of the top set, the 24-page
+  back-pressure run of the patched top bench no longer sends three 1.3 pages
+  (text seed 321, the page over 1,024 matches and the zero-tail page); other
+  runs still send them.
+- The 1.4 engine's own slack at its output ports moved by up to 9 ps against
+  1.3 while every flat path stayed the same; the difference lies in the
+  clock reconvergence credit of the engine's own check, and why it changed
+  was not traced (run record r17). Every port still passes, with 38.1 ps left
+  at least.
+- `scripts/eco_cone.py` finds the changed cones by random simulation, which
+  can miss a difference that few inputs show; the equivalence proof of the
+  ECO'd engine against the patched RTL (sign-off's `equiv` and `rtl`, and
+  `make eco-equivalence`) is what shows that none was missed.
 - Sign-off's drop figure at the top (0.68% and 0.71%) is well below the own
   check's (1.59% and 1.44%); the cause found is its model of the M8 and M9
   mesh ([tools/README.rst](tools/README.rst), "Drop estimate"), not traced
@@ -115,7 +214,8 @@ and the top to 11,442. With eight engines that is about 254,000 placed cells,
   to 1.8%, so its margin to 2% is smaller than sign-off shows.
 - The scan ports' shift maxima of `scan_in` and `scan_out` are held by
   `make engine-budgets` alone, since the top's functional timing leaves those
-  ports out of setup (77.3 ps and 114.9 ps left).
+  ports out of setup (77.3 ps and 114.9 ps left in 1.3, 76.2 ps and
+  108.2 ps in 1.4).
 - The top's hold cells on the page data inputs also lie on the
   `s_axis_tvalid` setup path, which bounds the top's sign-off setup at
   +39.6 ps and flat setup at +35.6 ps (runs r16).
@@ -125,7 +225,7 @@ and the top to 11,442. With eight engines that is about 254,000 placed cells,
   195 at the engine); `--seed` draws others.
 - The pulse-width checks of the views are not compared with the layout.
 
-No item stands in `signoff/pending`. The run records in
+`signoff/pending` holds only the five "tool:" rows of the 1.4 top. The run records in
 [runs/](runs/runs.rst) give the causes and fixes. Sign-off is the installed
 `signoff` command, which the project needs and does not ship; only its
 SIGNOFF PASS signs a level off. The tools of the flow and which step each runs
@@ -141,7 +241,8 @@ are in [tools/README.rst](tools/README.rst).
 | `tests/` | generated cases (`tests/cases/`) and the [MS-XCA] example (`tests/fixtures/`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | approved cell list, floorplan, power grid, scan, placement, clock tree, routing and finishing scripts of each level |
-| `signoff/` | sign-off configuration of each level, the locked limits, pending items when there are any (none in 1.3) |
+| `signoff/` | sign-off configuration of each level and of the 1.4 ECO of each, the locked limits, pending items (the 1.4 top's "tool:" rows) |
+| `eco/` | the patches of release 1.4, which make applies to a copy of the tree |
 | `doc/` | specification, interface, physical design, verification, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -173,5 +274,18 @@ which the project requires and does not ship.
 | `signoff run signoff/xpress_engine.toml` | full sign-off of the engine |
 | `signoff run signoff/xpress_top.toml` | full sign-off of the top, after the engine's |
 | `make signoff` | both levels rebuilt to GDS, sign-off of the engine and then the top, and every own check, with one line per step in `build/signoff_all/summary.txt` (`SIGNOFF_FLAGS="--release --record"` is passed to sign-off, `STEPS` or `SKIP` runs some steps only, and `MAKEFLAGS=-j4` in the environment lets each step build its views four at a time) |
+
+| `make eco-tree`, `make eco-bench`, `make eco-bench-13` | the 1.4 patches applied to a copy of the tree in `build/eco/raw_limit/tree`, its benches, and the patched benches on the 1.3 RTL |
+| `make eco-engine` | the ECO on the routed 1.3 engine: synthesis of the patched RTL, its changed cones (`make eco-cone`), and the ECO stage, into `build/raw_limit/xpress_engine/final` |
+| `make eco-handoff` | the 1.4 engine's GDS and views, the 1.3 top streamed with it, and the hand-off views of 1.4 in `build/raw_limit/views` |
+| `make eco-flat-timing`, `eco-engine-budgets`, `eco-views-compare`, `eco-top-ir`, ... | the own checks of 1.3 run on the 1.4 build (`flow/raw_limit.mk` lists them) |
+| `signoff run signoff/xpress_engine_eco.toml`, `signoff run signoff/xpress_top_eco.toml` | sign-off of the 1.4 engine and top |
+
+`make` builds release 1.3 as before: nothing of 1.3's sources or flow
+scripts changed for 1.4. Release 1.4 is built from 1.3's routed engine by
+the `eco-` targets, which `make signoff` runs after 1.3's steps. To build 1.3
+alone, run the 1.3 targets (`make top-gds`, `make views`) or
+`make signoff SKIP="..."` with the `eco-` steps left out
+(`make signoff-steps` lists them); to build 1.4, run `make eco-handoff`.
 
 Build outputs go to `build/`, which may be a link to a folder elsewhere.
