@@ -280,7 +280,8 @@ lost. On 2026-12-21 the same clone of ``543862d``, with an empty build folder,
 ran ``make signoff`` again with the settings above. Every hand-off view of
 both releases came out with the sha256 of the manifests in
 ``signoff/reports/``, except the four GDS files. Those have the same sizes
-and other hashes, since a GDS carries the time it was written. The steps that
+and other hashes. A GDS carries the time it was written, but the files were
+not compared record by record, since the first run's were lost. The steps that
 ran repeated the figures of the first run: engine SIGNOFF PASS (28 checks,
 setup +59.6 ps, hold +9.4 ps), top SIGNOFF PASS (29, +39.6 ps, +10.1 ps), 1.4
 engine SIGNOFF PASS (29, +58.7 ps, +9.3 ps), flat timing +35.6 ps and

@@ -37,7 +37,8 @@ all four configurations and every check of the project's own
 ([runs/r17_raw_limit_eco_release.rst](runs/r17_raw_limit_eco_release.rst)).
 Every figure below comes from that run unless its row names another.
 After the machine was replaced, `make signoff` ran again on 2026-12-21 in the
-same clone. It gave the same hand-off views apart from the GDS dates, and the
+same clone. It gave the same hand-off views, the GDS files aside (same sizes, other
+hashes, not compared record by record), and the
 same figures in every step that it ran. It was stopped after the 1.4 engine's
 sign-off, so that the 1.4 top could run under `--release` alone (run record
 r17, "Repeat on a new machine"). In that run `record` failed only because
