@@ -394,6 +394,10 @@ The lengths are those of the scan shift checks in the run record "Engine slew
 ECO and the project's own checks" (commit ``0bcffd6``), and the placement of
 the build at commit ``dc467da`` stitched the same. The kit's scan flop
 (SDFH) has an inverted output only, and each flop feeds the next from it.
+No chain ends on a flop whose data comes straight from a port, such as a
+reset synchronizer's first stage, so that no ``scan_out`` shows a flop that
+samples an asynchronous pin; ``make top-scan-guard`` checks the top's
+stitching for it.
 Whether a chain inverts as a whole therefore depends on its length and on any
 inverter that repair placed in it. ``make engine-scan-shift`` and ``make top-scan-shift`` shift through every
 chain of the final netlists and report each chain's length and polarity.

@@ -104,6 +104,24 @@ $(TOP)/%.odb:
 	BUILD_DIR=$(TOP) FLOW_START=$(TOP_START) SDC=$(TOP_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS) ENGINE_TIMING_VIEWS=$(ENGINE_BUDGET_VIEWS) \
 	$(PLACE_ROUTE) flow/xpress_top/$*.tcl 2>&1 | tee $(TOP)/$*.log
 
+# The stitching guard on a placement made so that each reset synchronizer's first stage
+# would end its chain; GUARD_CHAINS names the stitching script to check
+GUARD_CHAINS ?= flow/xpress_top/scan_chains.tcl
+.PHONY: top-scan-guard
+top-scan-guard: $(TOP)/scan.odb
+	@mkdir -p $(OWN_CHECKS)
+	BUILD_DIR=$(OWN_CHECKS) FLOW_START=$(TOP)/scan.odb SDC=$(TOP_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS) \
+	ENGINE_TIMING_VIEWS=$(ENGINE_BUDGET_VIEWS) GUARD_CHAINS=$(GUARD_CHAINS) \
+	$(PLACE_ROUTE) scripts/check_scan_guard.tcl 2>&1 | tee $(OWN_CHECKS)/top_scan_guard.log
+
+# The top's own scan chains of a database, flop by flop, to compare two layouts
+CHAIN_DB ?= $(TOP_FINAL).odb
+CHAIN_OUT ?= $(OWN_CHECKS)/top_scan_chains.txt
+.PHONY: top-scan-chains
+top-scan-chains: $(CHAIN_DB)
+	@mkdir -p $(dir $(CHAIN_OUT))
+	CHAIN_DB=$(CHAIN_DB) CHAIN_OUT=$(CHAIN_OUT) $(PLACE_ROUTE) scripts/list_scan_chains.tcl 2>&1 | tee $(basename $(CHAIN_OUT)).log
+
 # Picture of the placed top
 top-picture: $(TOP)/place/xpress_top.png
 

@@ -54,6 +54,7 @@ def make_steps():
         Step("top-excerpt", "excerpt", after=["top-signoff"], level="xpress_top"),
         Step("engine-scan-shift", "own", needs=["engine-gds"], passed=r"^SCAN SHIFT PASS", failed=r"^SCAN SHIFT FAIL"),
         Step("top-scan-shift", "own", needs=["engine-gds", "top-gds"], passed=r"^SCAN SHIFT PASS", failed=r"^SCAN SHIFT FAIL"),
+        Step("top-scan-guard", "own", needs=["top-route"], passed=r"^SCAN GUARD PASS", failed=r"^SCAN GUARD FAIL"),
         Step("reset-fourstate", "own", needs=["engine-gds"], passed=r"^RESET FOURSTATE PASS", failed=r"^RESET FOURSTATE FAIL", count=3),
         Step("engine-cells-report", "own", needs=["engine-gds"], passed=r"^PASS: every instance approved", failed=r"^FAIL: "),
         Step("top-cells-report", "own", needs=["top-gds"], passed=r"^PASS: every instance approved", failed=r"^FAIL: "),

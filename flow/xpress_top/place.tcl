@@ -61,8 +61,8 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Report the slow corner, and the arrival at each engine input, which the engine's
-# budget gives 364 ps of the top's side
+# Report the slow corner, and the arrival at each engine input, which the engine's port
+# budgets bound (constraints/xpress_engine.budgets.tcl)
 flow_step "timing at placement"
 estimate_parasitics -placement
 report_checks -path_delay max -scenes ss -group_path_count 10 -format full -fields {slew capacitance fanout} > $reports/setup_ss.txt

@@ -33,10 +33,25 @@ proc port_net {name} {
 }
 
 # A flop fed straight from a port may be a synchronizer's first stage, and must not
-# end a chain, where its output would leave the top.
+# end a chain, where its output would leave the top. The ports are buffered before the
+# chains are stitched, so the test looks back through buffers to the port.
 proc from_port {inst} {
     set net [[$inst findITerm D] getNet]
-    expr {$net ne "NULL" && [$net getBTermCount] > 0}
+    while {$net ne "NULL"} {
+        if {[$net getBTermCount] > 0} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set cell [lindex [get_lib_cells -quiet */[[$driver getMaster] getName]] 0]
+        if {$cell eq "" || ![$cell is_buffer]} { return 0 }
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return 0
 }
 
 # Order a chain from its scan input by nearest neighbour, falling-edge flops first so

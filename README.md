@@ -264,6 +264,8 @@ which the project requires and does not ship.
 | `make top` | top synthesis to placement, with channel check and picture |
 | `make top-gds` | top clock trees, routing, timing ECO, fill and GDS |
 | `make top-ir` | the top's own static drop check on the final layout |
+| `make top-scan-guard` | the top's stitching on a placement that would end a chain on a reset synchronizer's first stage, failing unless another flop ends it (`GUARD_CHAINS` names the stitching script) |
+| `make top-scan-chains` | the top's own scan chains of a database (`CHAIN_DB`, the final top by default), flop by flop, into `CHAIN_OUT` |
 | `make flat-timing` | flat timing of the top with every engine |
 | `make engine-budgets` | the top's flat paths at every engine port held against the engine's committed port budgets |
 | `make engine-budgets-derive BUDGET_SOURCE=...` | the engine's port budgets derived again from the top's flat paths into `constraints/xpress_engine.budgets.tcl` and `signoff/xpress_engine.budgets.toml` (by hand, after a change of the top) |
