@@ -122,7 +122,8 @@ page of ``N`` bytes takes ``ceil(N/32)`` beats; on the last one
 ``m_axis_tkeep`` marks bytes 0 to ``(N-1) % 32``. A raw page is 128 full
 beats with a length of 4,096 and the raw flag set. The output may be held off
 by ``m_axis_tready`` for any time; the engines go on coding into their own
-buffers, and input stops once all engines hold pages.
+buffers, and input stops once all engines hold pages, so at most nine pages
+are in flight: one in each engine and the end of one in the output stage.
 
 AXI4-Lite
 ---------
@@ -226,13 +227,16 @@ Registers
      - 0x0
      - misframed pages
 
+Other bits read as 0, and writes to them are ignored.
+
 The five counters are 32 bits, wrap, and are kept on ``clk``, where the events
 happen, and cleared by ``rst_n``. Events of several engines in one cycle are
 added. ``RAW_PAGES`` counts every page that goes raw, forced or not. A read
 returns the value the counter held just before the ``ctl_clk`` edge that
 accepted the read address. An event is in the counters within eight ``clk``
-cycles of its port handshake (the first input beat, the last output beat) or
-of the engine's status pulse, so a read that close to an event may return
+cycles of its port handshake (the first input beat, the last output beat,
+the beat that ends a misframed page: the early ``s_axis_tlast``, or beat 128)
+or of the engine's status pulse, so a read that close to an event may return
 either value. ``STATUS`` is read the same way.
 
 Resets
@@ -248,8 +252,10 @@ Resets
   reset ends.
 
 ``ctl_rst_n`` alone
-  ``CTRL`` returns to 0, so no new page starts; a page already started
-  continues, and coded pages keep leaving on ``m_axis``. The AXI4-Lite port
+  ``CTRL`` returns to 0 at the third ``ctl_clk`` edge after the pin falls,
+  so a page whose first beat is accepted at that edge still sees the old
+  value, and no new page starts after it; a page already started continues,
+  and coded pages keep leaving on ``m_axis``. The AXI4-Lite port
   holds every ready and valid low while the reset is in effect, and a
   response that was pending is dropped. An access may start in the first
   cycle after the reset ends.
@@ -326,12 +332,13 @@ The engine (``xpress_engine``) has its pins on the edge that faces the spine.
    * - ``stat_raw``
      - 1
      - out
-     - one-cycle pulse when the page is found to go raw, at the end of build
+     - one-cycle pulse when the page is found to go raw, in the first cycle
+       with ``stat_phase`` 4
    * - ``stat_overflow``
      - 1
      - out
-     - one-cycle pulse at the end of match when the page reached 1,024
-       matches
+     - one-cycle pulse in the second cycle with ``stat_phase`` 3 when the
+       page reached 1,024 matches
    * - ``scan_en``
      - 1
      - in
@@ -347,13 +354,15 @@ rises in the second cycle after ``rst_n`` rises.
 
 Link protocol. While ``in_ready`` is high the engine takes every beat on which
 ``in_valid`` is high, and it keeps ``in_ready`` high from the first beat of a
-page through the beat with ``in_last``. It raises ``in_ready`` again only
-after the page's last output beat has been taken. The top starts a page only
+page through the beat with ``in_last``. It raises ``in_ready`` again in the
+second cycle after the page's last output beat is taken, the cycle after
+``stat_page_done``. The top starts a page only
 on an engine whose ``in_ready`` it sees high and that it does not already
 count as busy. On the out link a beat moves when ``out_valid`` and
 ``out_ready`` are both high; ``out_valid`` and the beat stay until taken.
 The engine enters the drain phase (5) when its coded page is complete in
-copy B, and goes on sending as ``out_ready`` allows. With ``out_ready`` held
+copy B, and goes on sending as ``out_ready`` allows. A raw page is in emit (4)
+for two cycles and is sent from copy A in drain (5). With ``out_ready`` held
 high the out link follows the encoder with no gap other than the encoder's.
 
 ``stat_phase`` changes from match (2) to build (3) in the cycle after the

@@ -1445,9 +1445,9 @@ Times are in ps and capacitances in fF, the units of the kit's Liberty.
        clock latency ignored, no hold check
      - bounded to 10,000, no hold check
    * - engine ports
-     - per signal, from the top's paths: maximums 345 to 650, minimums -45 to
-       70 (section "Engine port budgets")
-     - 4,000, scan ports 4,475 to 5,400; minimums as in ``func``
+     - per signal, from the top's paths (section "Engine port budgets")
+     - 4,000; scan ports per signal (section "Engine port budgets"); minimums
+       as in ``func``
    * - scan chains (top)
      - 0 to 34 against ``clk``, 35 against ``ctl_clk``
      - the same, at 4,000

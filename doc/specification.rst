@@ -42,7 +42,8 @@ inside one engine.
    * - match
      - positions 0 to 4095, one per cycle, without a stall. Tokens go to the
        histogram and the record writer.
-     - 4,096 plus the pipeline depth (at most 16)
+     - at most 4,096 plus the pipeline depth (16); fewer when the page ends
+       in a match
    * - build
      - partial histograms added, counts sorted, tree, lengths limited to 15,
        canonical codes, packed length table, exact coded size
@@ -51,11 +52,13 @@ inside one engine.
      - 256-byte length table, then one token a cycle into the bit packer,
        written into page copy B and drained over the out link; or the raw
        page from copy A
-     - 32 + tokens + 8 (raw: 256)
+     - at most 32 + tokens + 8 (raw: 2, the 256 beats then leave in drain)
 
 An engine that has drained its output takes the next page. The longest
 turnaround for a page of 2,048 tokens or fewer, from its first accepted input
-beat to its last output beat with ``out_ready`` held high, is 9,600 cycles.
+beat to its last output beat, with its 256 link beats on consecutive cycles
+(one ``s_axis`` beat every other cycle) and ``out_ready`` held high, is 9,600
+cycles.
 The build phase, counted from the cycle after the last token to the cycle in
 which the code table is ready, takes at most 3,072 cycles.
 
