@@ -351,3 +351,25 @@ in the file named in the first column.
      - 0
      - 0 (router, deck, LVS)
      - 198,150 die, 545.7 mW; DEF equal to 1.3's
+   * - :doc:`r18_top_scan_guard` (top placement)
+     - ab8034d
+     - top
+     - placement with the fixed stitching guard on the release's database:
+       place.odb equal to the release build's by sha256, chains unchanged
+     - as r17
+     - as r17
+     - as r17
+     - not run
+     - not run
+     - as r17
+   * - :doc:`r18_top_scan_guard` (make signoff)
+     - 104c829
+     - engine, top, ECO
+     - make signoff from a clean checkout: final top DEF equal to the
+       release's, 46 pass and 1 open (the 1.4 top's "tool:" rows)
+     - +59.6 / +39.6 / +58.7
+     - 0
+     - +9.4 / +10.1 / +9.3
+     - 0
+     - 0 (router, deck, LVS)
+     - as r17

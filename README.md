@@ -44,6 +44,18 @@ sign-off, so that the 1.4 top could run under `--release` alone (run record
 r17, "Repeat on a new machine"). In that run `record` failed only because
 the repeat did not run the top's `--record` run again. The first run's rows
 stand in `runs/signoff.csv`.
+
+After 1.4, commit `ab8034d` fixed the top's scan stitching guard, which
+keeps a flop fed from a port off the end of a chain and had never acted at
+the top (run record [r18](runs/r18_top_scan_guard.rst)). The released chains
+do not change. The fixed flow's placement wrote the release build's
+`place.odb` byte for byte, and a clean checkout of `104c829` built the same
+final top DEF with the same chains, flop by flop
+(`signoff/reports/top_scan_chains.txt`). Its `make signoff` gave every figure
+below again, 46 steps passed and 1 open (the 1.4 top's "tool:" rows). Commit
+`104c829` also corrected statements of the documents at the ports,
+registers and cycle budget. The layouts and hand-off views are those of
+1.4, so no new release was made.
 Releases and what each closed are listed in
 [runs/releases.rst](runs/releases.rst); release 1.3 is commit `75aa831`.
 
@@ -124,6 +136,7 @@ those of `make signoff` on the 1.3 configurations.
 | Top power at TT, workload | recorded | 545.7 mW (eight engines at 67.5 mW) | top sign-off, `power` |
 | Flat timing, top with engines, M6 coupling bounded | slack >= 0 (+20 ps setup, +8 ps hold aimed at) | setup +35.6 ps (SS), hold +11.2 ps (FF), ports included; between registers +48.0 ps and +11.2 ps; both modes pass (1.2: +30.7 ps and +11.2 ps) | `make flat-timing` |
 | Scan shift | every chain | 4 engine chains, 36 top chains | `make engine-scan-shift`, `make top-scan-shift` |
+| Top chain ends | no chain ends on a flop fed from a port | the released chains end on none; the guard moves both reset synchronizers' first stages off a tail where the walk would end on them (r18, `104c829`) | `make top-scan-guard` |
 | Control outputs after reset, four-state | none unknown | pass (engine and top RTL, each reset alone; final engine netlist) | `make reset-fourstate` |
 | Instances outside the approved list | 0 | 0 (engine), 0 (top) | `make engine-cells-report`, `make top-cells-report`; reports in `signoff/reports/instances_*.txt` |
 | SLVT share of instances | under 35% | 2.7% (engine), 23.4% (top) | same |
@@ -151,7 +164,7 @@ the project's own checks on the 1.4 build (`build/raw_limit`).
 | Engine static drop | 1% | 0.77% VDD, 0.78% VSS (as 1.3) | same |
 | Engine DRC, LVS, router rules | none | clean; 24 of the 26 added cells lie in 2 of the 39 sampled DRC windows, the other 2 in windows of a `--seed 5` run of the deck, also clean | same; `scripts/eco_drc_windows.py` |
 | Engine bench, coverage, mutants on the patched RTL | the 1.3 bars | pass; 99.1% lines, 98.5% branches; 29 of 30 and 18 of 20 | same |
-| Equivalence with the patched RTL | `equiv`, `rtl` | pass | same; `make eco-equivalence` (eqcheck) also equivalent |
+| Equivalence with the patched RTL | `equiv`, `rtl` | pass | same; `make eco-equivalence` (the equivalence checker, [tools/README.rst](tools/README.rst)) also equivalent |
 | Engine power at TT, workload | recorded | 67.55 mW | same |
 | Top layout against 1.3 | unchanged: 0 cells added, removed, moved, 0 nets rerouted | the DEF is the 1.3 file byte for byte; sign-off's `frozen` cannot run on it (tool rows) | `make eco-top-frozen`; `xpress_top_eco`, SIGNOFF OPEN |
 | Top setup at SS, hold at FF | slack >= 0 | +39.6 ps, +10.1 ps | `xpress_top_eco` |
@@ -183,6 +196,11 @@ and the top to 11,442. With eight engines that is about 254,000 placed cells,
 - The 1.4 top is SIGNOFF OPEN on sign-off's `frozen` check and the four
   goals that read its figures ("tool:" rows in `signoff/pending`, see State);
   `make eco-top-frozen` stands in.
+- `make top-scan-guard` places the flops at two points, not as the placer
+  would, and names the two reset synchronizers' first stages; a new flop
+  fed from a port would be moved by the guard but is not named by the
+  check. It and `make top-scan-chains` need the top's layout databases, so
+  they run in `make signoff`, not in CI.
 - The top's scan shift check (`scripts/scan_shift.py`) failed once in the
   repeat of the release run. The compiler stopped with a bus error on a
   precompiled header that the parallel build was still writing, and a
