@@ -148,7 +148,7 @@ those of `make signoff` on the 1.3 configurations.
 | Page turnaround, 2,048 tokens or fewer | 9,600 cycles | 8,060 | engine bench, sign-off `goals` |
 | Last token to code table | 3,072 cycles | 2,212 on the longest page of the engine bench (`bench_max_build_cycles`); 2,424 in the code builder's unit bench | engine bench, sign-off `goals`; *Specification*, "Cycle budget" |
 | Sustained throughput (input page bytes per 1,000 `clk` cycles in steady state, coded pages of at most 2,048 tokens sent back to back with `m_axis_tready` held high) | 3,364 B/kcycle | 4,083 B/kcycle | top bench `+test=workload`, sign-off `goals` |
-| Landing checks (CI) | all pass | 14 passed, 0 failed (commit `c5ac228`, the release commit with the picture script of the ECO's area, and again at `5f196f4`, the record commit; the commit after it changes wording only) | `.ci/run` in a fresh clone with an empty HOME |
+| Landing checks (CI) | all pass | 14 passed, 0 failed (commit `104c829`, the scan guard fix and the corrected documents, and again at `7e6b677`, its record commit; the commit after it changes this row only) | `.ci/run` in a fresh clone with an empty HOME |
 
 ### Targets of release 1.4
 
